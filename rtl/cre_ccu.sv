@@ -1,0 +1,81 @@
+// Collective control: tree and exchange partners from the table word, registered into CC.
+module cre_ccu (
+  input  logic         clk,
+  input  logic         test_enable,
+  input  logic         load,            // a header moves into CC
+  input  logic [63:0]  lk_hdr,
+  input  logic [127:0] peers_low,
+  input  logic [127:0] peers_high,
+  input  logic [63:0]  meta,
+  output logic         table_error,
+  output logic [4:0]   expected,
+  output logic [15:0]  peer,            // parent for the tree, partner for RD and RH
+  output logic [15:0]  children,
+  output logic         rank_zero,
+  output logic [255:0] peers
+);
+
+  localparam logic [1:0] ALG_BT_UP = 2'd0;
+  localparam logic [1:0] ALG_RD = 2'd2;
+
+  // META FIELDS
+
+  logic [15:0] mask;
+  logic [4:0]  steps;
+  logic [3:0]  lowest;
+  logic        meta_rank_zero;
+  logic [4:0]  child_count;
+
+  assign mask = meta[47:32];
+  assign steps = meta[52:48];
+  assign lowest = meta[56:53];
+  assign meta_rank_zero = meta[57];
+  assign child_count = meta[62:58];
+
+  // PARTNER AND CHECKS
+
+  logic [1:0]  alg;
+  logic [3:0]  step;
+  logic        exchange;
+  logic [4:0]  halving_index;
+  logic [3:0]  partner;
+  logic [3:0]  peer_index;
+  logic [255:0] table_peers;
+
+  assign alg = lk_hdr[35:34];
+  assign step = lk_hdr[44:41];
+  assign exchange = alg[1];
+  assign halving_index = steps - 5'd1 - {1'b0, step};
+  assign partner = alg == ALG_RD ? step : halving_index[3:0];
+  assign table_error = exchange & ({1'b0, step} >= steps | ~mask[partner]);
+  assign expected = alg == ALG_BT_UP ? child_count + 5'd1 : 5'd2;
+
+  assign peer_index = exchange ? partner : lowest;
+  assign table_peers = {peers_high, peers_low};
+
+  // CC REGISTERS
+
+  logic        ccu_clk;
+  logic [15:0] child_vector;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      child_vector[k] = mask[k] & (meta_rank_zero | 4'(k) < lowest);
+    end
+  end
+
+  cre_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (ccu_clk)
+  );
+
+  always_ff @(posedge ccu_clk) begin
+    peer <= table_peers[16 * peer_index +: 16];
+    children <= child_vector;
+    rank_zero <= meta_rank_zero;
+    peers <= table_peers;
+  end
+
+endmodule

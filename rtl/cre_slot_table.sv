@@ -1,0 +1,373 @@
+// Slot table and reduction control: tag match, allocation, lane issue, forwarding and release.
+module cre_slot_table (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+  input  logic [15:0]  node,
+
+  // LK lookup
+  input  logic [63:0]  lk_hdr,
+  input  logic         lk_sop,
+  input  logic [2:0]   lk_beat,
+  input  logic         lk_candidate,
+  input  logic         lk_to_cc,
+  input  logic         slot_update,
+  input  logic         slot_release,
+  input  logic         slot_release_tag,
+  input  logic [4:0]   expected,
+  output logic         slot_hit,
+  output logic         slot_mismatch,
+  output logic         slot_full,
+
+  // CC issue
+  input  logic         cc_valid,
+  input  logic         cc_sop,
+  input  logic         cc_eop,
+  input  logic [63:0]  cc_hdr,
+  input  logic         cc_leave,
+  input  logic         packet_reduce,
+  input  logic [15:0]  peer,
+  input  logic         rank_zero,
+  output logic         bf16_wait,
+  output logic         cc_complete,
+
+  // lanes
+  output logic         lane_active,
+  output logic [1:0]   issue_dtype,
+  output logic [1:0]   issue_redop,
+  output logic         issue_first,
+  output logic         issue_high,
+  output logic [1:0]   issue_bank,
+  output logic [1:0]   issue_source,
+  input  logic [255:0] results,         // lane j at 32j+31:32j
+  input  logic [127:0] results_bf16,    // lane j at 16j+15:16j
+
+  // banks
+  output logic [3:0]   bank_read,
+  output logic [6:0]   bank_read_row,
+  output logic [3:0]   bank_write,
+  output logic [6:0]   bank_write_row,
+
+  // release stream
+  output logic         rel_valid,
+  output logic         rel_sop,
+  output logic         rel_eop,
+  output logic [63:0]  rel_hdr,
+  output logic [255:0] rel_data
+);
+
+  localparam int SLOTS = 64;
+  localparam logic [1:0] DTYPE_BF16 = 2'd2;
+  localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_COLL = 2'd1;
+  localparam logic [1:0] ALG_BT_UP = 2'd0;
+
+  logic [7:0] lk_ctx;
+  logic [6:0] lk_tag;
+  logic [3:0] lk_step;
+  logic [6:0] lk_attributes;            // dtype, redop, len
+
+  assign lk_ctx = lk_hdr[52:45];
+  assign lk_tag = lk_hdr[59:53];
+  assign lk_step = lk_hdr[44:41];
+  assign lk_attributes = {lk_hdr[40:37], lk_hdr[62:60]};
+
+  // SLOT ENTRIES
+
+  logic [SLOTS-1:0] live;
+  logic [SLOTS-1:0] hit;
+  logic [SLOTS-1:0] attributes_differ;
+  logic [SLOTS-1:0] selected;
+  logic [SLOTS-1:0] released;
+  logic [4:0]       entry_count [SLOTS];
+  logic [4:0]       new_count;
+  logic             completing;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
+    logic       entry_clk;
+    logic [7:0] ctx;
+    logic [6:0] tag;
+    logic [3:0] step;
+    logic [6:0] attributes;
+
+    cre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_update & selected[i]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ctx <= lk_ctx;
+      tag <= lk_tag;
+      step <= lk_step;
+      attributes <= lk_attributes;
+      entry_count[i] <= new_count;
+    end
+
+    assign hit[i] = live[i] && ctx == lk_ctx && tag == lk_tag && step == lk_step;
+    assign attributes_differ[i] = attributes != lk_attributes;
+    assign released[i] = live[i] && ctx == lk_ctx && (!slot_release_tag || tag == lk_tag);
+  end
+
+  // MATCH AND ALLOCATION
+
+  logic [5:0] hit_slot;
+  logic [4:0] hit_count;
+  logic [5:0] free_slot;
+  logic [5:0] chosen_slot;
+
+  always_comb begin
+    hit_slot = 6'd0;
+    hit_count = 5'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      hit_slot = hit_slot | (hit[i] ? 6'(i) : 6'd0);
+      hit_count = hit_count | (hit[i] ? entry_count[i] : 5'd0);
+    end
+  end
+
+  always_comb begin
+    free_slot = 6'd0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!live[i]) begin
+        free_slot = 6'(i);
+      end
+    end
+  end
+
+  assign slot_hit = |hit;
+  assign slot_mismatch = |(hit & attributes_differ);
+  assign slot_full = ~slot_hit & (&live);
+  assign chosen_slot = slot_hit ? hit_slot : free_slot;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      selected[i] = slot_hit ? hit[i] : free_slot == 6'(i);
+    end
+  end
+
+  assign new_count = (slot_hit ? hit_count : 5'd0) + 5'd1;
+  assign completing = new_count == expected;
+
+  // A slot is freed as soon as the completing header moves into CC. Its later
+  // beats still use the rows, which is safe because the next packet looks up
+  // only after the last of them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live <= '0;
+    end else if (slot_release) begin
+      live <= live & ~released;
+    end else if (slot_update) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (selected[i]) begin
+          live[i] <= ~completing;
+        end
+      end
+    end
+  end
+
+  // CURRENT CONTRIBUTION
+
+  logic [5:0] current_slot;
+  logic       current_first;
+  logic       current_bf16;
+  logic [1:0] current_dtype;
+  logic [1:0] current_redop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current_slot <= 6'd0;
+      current_first <= 1'b0;
+      current_bf16 <= 1'b0;
+      current_dtype <= 2'd0;
+      current_redop <= 2'd0;
+      cc_complete <= 1'b0;
+    end else if (slot_update) begin
+      current_slot <= chosen_slot;
+      current_first <= ~slot_hit;
+      current_bf16 <= lk_hdr[40:39] == DTYPE_BF16;
+      current_dtype <= lk_hdr[40:39];
+      current_redop <= lk_hdr[38:37];
+      cc_complete <= completing;
+    end
+  end
+
+  // ROW OF THE LK BEAT
+
+  logic [5:0] lk_slot;
+  logic       lk_bf16;
+  logic [8:0] lk_row;
+  logic       lk_read;
+
+  assign lk_slot = lk_sop ? chosen_slot : current_slot;
+  assign lk_bf16 = lk_sop ? lk_hdr[40:39] == DTYPE_BF16 : current_bf16;
+  assign lk_row = lk_bf16 ? {lk_slot, lk_beat[1:0], 1'b0} : {lk_slot, lk_beat};
+
+  // A refused header still reads its row. The read is harmless and keeps the
+  // refusal checks off the bank enables.
+  assign lk_read = lk_sop ? lk_candidate : packet_reduce;
+
+  // ISSUE
+
+  logic       cc_reduce;
+  logic       cc_half;
+  logic [8:0] cc_row;
+  logic       issue;
+
+  assign cc_reduce = cc_valid & packet_reduce;
+  assign bf16_wait = cc_reduce & current_bf16 & ~cc_half;
+  assign issue = bf16_wait | (cc_leave & cc_reduce);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cc_half <= 1'b0;
+      cc_row <= 9'd0;
+    end else if (lk_to_cc) begin
+      cc_half <= 1'b0;
+      cc_row <= lk_row;
+    end else if (bf16_wait) begin
+      cc_half <= 1'b1;
+      cc_row[0] <= 1'b1;
+    end
+  end
+
+  // BANK READ
+
+  // The row is read again every cycle that a beat waits in CC, so the word
+  // that X1 takes is always the one latched at the edge before issue.
+  logic [8:0] read_row;
+  logic       read_valid;
+
+  assign read_row = lk_to_cc ? lk_row : {cc_row[8:1], cc_row[0] | bf16_wait};
+  assign read_valid = lk_to_cc ? lk_read : cc_reduce & ~cc_leave;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_read[b] = read_valid && read_row[1:0] == 2'(b);
+    end
+  end
+
+  assign bank_read_row = read_row[8:2];
+
+  // RELEASE HEADER
+
+  logic        to_parent;
+  logic [63:0] release_hdr;
+
+  assign to_parent = cc_hdr[35:34] == ALG_BT_UP & ~rank_zero;
+  assign release_hdr = {1'b0, cc_hdr[62:34], to_parent ? KIND_COLL : KIND_DATA, node, to_parent ? peer : node};
+
+  // REDUCTION PIPELINE
+
+  logic        x1_valid;
+  logic [8:0]  x1_row;
+  logic        x1_release;
+  logic        x1_sop;
+  logic        x1_eop;
+  logic        x1_bf16;
+  logic        x1_high;
+  logic [63:0] x1_hdr;
+  logic        x2_valid;
+  logic [8:0]  x2_row;
+  logic        x2_release;
+  logic        x2_sop;
+  logic        x2_eop;
+  logic        x2_bf16;
+  logic        x2_high;
+  logic [63:0] x2_hdr;
+  logic        wb_valid;
+  logic [8:0]  wb_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      x1_valid <= 1'b0;
+      x2_valid <= 1'b0;
+      wb_valid <= 1'b0;
+    end else begin
+      x1_valid <= issue;
+      x2_valid <= x1_valid;
+      wb_valid <= x2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x1_row <= cc_row;
+    x1_release <= cc_complete;
+    x1_sop <= cc_sop;
+    x1_eop <= cc_eop;
+    x1_bf16 <= current_bf16;
+    x1_high <= cc_half;
+    x1_hdr <= release_hdr;
+    x2_row <= x1_row;
+    x2_release <= x1_release;
+    x2_sop <= x1_sop;
+    x2_eop <= x1_eop;
+    x2_bf16 <= x1_bf16;
+    x2_high <= x1_high;
+    x2_hdr <= x1_hdr;
+    wb_row <= x2_row;
+  end
+
+  // LANE CONTROL
+
+  logic match_x1;
+  logic match_x2;
+  logic match_wb;
+
+  assign match_x1 = x1_valid && x1_row == cc_row;
+  assign match_x2 = x2_valid && x2_row == cc_row;
+  assign match_wb = wb_valid && wb_row == cc_row;
+
+  // most recent writer of the row
+  always_comb begin
+    if (match_x1) begin
+      issue_source = 2'd1;
+    end else if (match_x2) begin
+      issue_source = 2'd2;
+    end else if (match_wb) begin
+      issue_source = 2'd3;
+    end else begin
+      issue_source = 2'd0;
+    end
+  end
+
+  assign lane_active = issue | x1_valid | x2_valid | wb_valid;
+  assign issue_dtype = current_dtype;
+  assign issue_redop = current_redop;
+  assign issue_first = current_first;
+  assign issue_high = cc_half;
+  assign issue_bank = cc_row[1:0];
+
+  // BANK WRITE
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_write[b] = x2_valid && x2_row[1:0] == 2'(b);
+    end
+  end
+
+  assign bank_write_row = x2_row[8:2];
+
+  // RELEASE
+
+  logic         pack_clk;
+  logic [127:0] packed_low;
+
+  cre_clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (x2_valid & x2_release & x2_bf16 & ~x2_high),
+    .test_enable (test_enable),
+    .gated_clk   (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    packed_low <= results_bf16;
+  end
+
+  assign rel_valid = x2_valid & x2_release & (~x2_bf16 | x2_high);
+  assign rel_sop = x2_sop;
+  assign rel_eop = x2_eop;
+  assign rel_hdr = x2_hdr;
+  assign rel_data = x2_bf16 ? {results_bf16, packed_low} : results;
+
+endmodule
