@@ -1,0 +1,123 @@
+Cancan-CRE design review
+========================
+
+The plan was reviewed before design work started, against the requirements
+alone. Each fault below was shown with a concrete failing case, and the plan
+now carries the fix. A high fault gives wrong results, lost data or deadlock, a
+medium fault misses a target or cannot be built, and a low fault puts the ECO
+at risk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Four children send 1-beat FP32 contributions to one key in cycles 0 to
+       3. A beat one cycle behind another on the same row waited a cycle, so
+       the result left 10 cycles after the last arrival and a stream reached
+       only 4 FP32 values per cycle.
+     - high
+     - X2 adds in one cycle, and its operand mux takes the result register,
+       the write register and the previous-write register for a beat one, two
+       and three cycles behind. The two-stage adder fallback misses the
+       9-cycle bound, so the loop must close.
+     - ``+test=hazards``, ``+test=latency``, X2 loop slack at trial placement
+   * - DR-2
+     - An 8-beat BF16 contribution carries 128 values in 16 rows, and a slot
+       has 8, so beats 4 to 7 wrote into the next slot or wrapped from slot 63
+       to slot 0. A later contribution with another ``len`` or ``dtype`` on the
+       same key added into rows left by an earlier one.
+     - high
+     - BF16 contributions are limited to 4 beats. The slot keeps ``dtype``,
+       ``redop`` and ``len``, and a contribution that differs is refused with
+       ERROR and dropped.
+     - ``+test=errors``, checking that no other slot changes
+   * - DR-3
+     - Slot 2 completes while the crossbar withholds credits, and its result
+       fills the release FIFO. The host's RD contribution H is forwarded and
+       completes slot 3. When credits return, the merge starts H's copy, H's
+       result cannot enter the full FIFO, H's later beats stop and the merge
+       waits for ever.
+     - high
+     - A contribution that completes its slot leaves CC only with release
+       room reserved for its whole result. Write-back never stalls, and the
+       merge starts a release only after its contribution has left CC.
+     - ``+test=hazards`` with egress credits withheld, checking that all
+       traffic drains
+   * - DR-4
+     - Rank 4 of 8 expects 3 contributions. Child 5's result meets 64 busy
+       slots and is refused with FULL after child 5's switch has freed its
+       partial sum. The slot stays at 2 of 3, and FREE of the communicator was
+       refused with BUSY while the slot lived.
+     - high
+     - FULL fails the reduction instance. ABORT of (``ctx``, ``tag``) frees
+       its slots, FREE releases all live slots of its ``ctx``, and only a
+       WRITE to a valid entry is refused with BUSY.
+     - ``+test=errors``, filling all 64 slots, recovering with ABORT and FREE
+       and reusing the slots
+   * - DR-5
+     - Flit A in cycle 0, none in cycle 1, flit B in cycle 2. Stage 2 loaded
+       on ``pt_in_valid``, so a stale flit left with valid set and A was lost.
+     - medium
+     - Stage 2 loads on stage 1's registered valid.
+     - ``+test=passthrough`` with random gaps, each flit checked two cycles
+       later
+   * - DR-6
+     - T0 and T1 side by side with both pin edges east in 35 um. T0's 267-pin
+       edge faced T1's back across 1.56 um, with rows kept 2 um from macros,
+       leaving no room for pin escape or hold buffers.
+     - medium
+     - T0 and T1 back to back, T0's pins west and T1's east. No pin edge
+       faces a macro closer than 8 um.
+     - floorplan check (macro spacing and orientation), global-route overflow
+       at trial placement
+   * - DR-7
+     - 545 bus wires and 274 lane-to-macro wires crossed a 25.75 um slice
+       with about 820 usable vertical tracks.
+     - medium
+     - Bus pins are spread over 98 um on each edge and ``wmask_in`` is tied
+       high. Columns 1 and 2 go back to back under the bus if overflow
+       remains.
+     - placement congestion map, with the picture committed
+   * - DR-8
+     - About 7,600 flops in the ingress buffer, release FIFO and slot table
+       each needed a hold mux, and 1,800 port buffers and 3,000 to 8,000 macro
+       hold buffers came on top, giving 61,000 to 63,000 instances.
+     - medium
+     - One clock gate per stored entry, ``wmask_in`` tied high, macro clocks
+       on the register tree and 5 um in front of each macro pin edge for hold
+       buffers. ``LANES`` is set from the synthesized count.
+     - instance counts after synthesis and after the clock tree in the run
+       table, floorplan check (utilization)
+   * - DR-9
+     - At 4 lanes a BF16 beat spans four rows, and the result missed the
+       9-cycle bound.
+     - medium
+     - ``LANES`` stays 8. Counted as in the interface specification, a 4-lane
+       BF16 result takes 11 cycles, or 10 with the merge register skipped, so
+       a move to 4 lanes reopens this fault.
+     - ``+test=latency``, printing the result latency for FP32, INT32 and BF16
+   * - DR-10
+     - A 1-beat BT_DOWN packet leaves as a header beat and a route beat, so a
+       stream of them moves one packet every two cycles.
+     - medium
+     - None. The egress link must match the ingress link, so the 16 peer IDs
+       travel in-band. The block still moves one beat and makes one lookup
+       per cycle, and the lookup-rate run uses unicast packets.
+     - ``+test=collectives``, checking route beats and egress length
+   * - DR-11
+     - A placement blockage alone left the ECO corridor's horizontal tracks
+       to the base router, and the moved ``pt_out`` nets need about 545 of
+       them.
+     - low
+     - Routing blockages on M4 and M6 hold about 600 corridor tracks in the
+       base run, and the ECO script removes them.
+     - ECO run, with zero overflow and no DRC marker
+
+Faults found in later reviews are added below the table under the next free
+ID.

@@ -1,0 +1,471 @@
+Cancan-CRE plan
+===============
+
+Cancan-CRE is the collective reduction engine of one port group of the
+scale-out switch, which carries eight of them. It takes the group's ingress
+packet stream, answers configuration packets, steers collective packets by a
+256-entry communicator table and reduces FP32, INT32 and BF16 payloads in 64
+accumulator slots. All of this leaves on one egress link to the crossbar. A
+neighbouring group's 544-bit flit bus crosses the block from north to south
+through two register stages that the block owns.
+
+Ports, header fields and the outcome of each request are given in the
+interface specification and are not repeated here. Figures marked as planned
+are estimates that the implementation runs will replace.
+
+Level, clock and reset
+----------------------
+
+We build the block as one flat level, ``cancan_cre``, because a hardened
+reduction partition would have to carry the 544-bit pass-through bus over or
+around its edge. Synthesis keeps the module hierarchy so that floorplan scripts
+and reports can name the units. The change-order revision, ``cancan_cre_eco``,
+is made from the routed base database.
+
+============== ================================================================
+Item           Value
+============== ================================================================
+clock          ``clk``, 1.25 ns in mode ``func`` and 10 ns in mode ``shift``
+mode ``func``  ``scan_en`` held at 0 by case analysis
+mode ``shift`` ``scan_en`` held at 1 by case analysis, port delays of 4 ns
+reset          ``rst_n``, active low, asserted asynchronously
+corners        SS (0.63 V, 100 C) for setup and hold, FF for hold, TT for power
+============== ================================================================
+
+There is one clock domain. ``rst_n`` enters the wrapper ``cre_reset_sync``,
+whose two flops are cleared asynchronously and released on ``clk``. Every other
+flop that needs a reset takes it synchronously from the synchronizer output,
+because no ASAP7 scan flop has an asynchronous reset. The block therefore leaves
+reset at the third rising edge after ``rst_n`` rises, as the interface
+specification states under Reset.
+
+No port accepts a transfer while the logic behind it is in reset, because both
+credit counters are zero until the reset ends. The pass-through stages have no
+reset, so a reset of the block neither drops nor invents a neighbouring flit.
+Their outputs are known two cycles after any known input.
+
+Units
+-----
+
+======================================= ========================================== ===============
+Unit                                    Modules                                    Cells (planned)
+======================================= ========================================== ===============
+ingress buffer, classifier, status      ``cre_ingress``, ``cre_classifier``        6,500
+communicator table, 256 valid flops     ``cre_comm_table``, ``cre_table_ram`` x 3  1,500
+collective control unit                 ``cre_ccu``                                3,000
+forward pipeline and header rewrite     ``cre_rewrite``                            2,500
+slot table, 64 entries                  ``cre_slot_table``                         6,000
+reduction lanes                         ``cre_lane`` x 8                           22,400
+accumulator banks                       ``cre_acc_bank`` x 4, ``cre_acc_ram`` x 16 1,500
+egress merge, release and status FIFOs  ``cre_egress``                             4,500
+pass-through stages                     ``cre_passthrough``                        1,200
+clock gates (ICGx1), reset synchronizer ``cre_clock_gate``, ``cre_reset_sync``     in the units
+total at ``LANES`` = 8                                                             about 49,000
+======================================= ========================================== ===============
+
+``LANES`` is 8 as planned and is the main size lever. Setting it to 4 after the
+first synthesis would save 11,200 cells, but see Open points. Every other size
+is fixed.
+
+ASAP7 has no enable flop, so the stored arrays (ingress buffer, release FIFO,
+status FIFO and slot table) load through one clock gate per entry instead of a
+hold mux per bit. Placement and the clock tree add cells that synthesis does not
+count:
+
+- about 1,800 port buffers, one for each of the 1,789 signal pins,
+- 3,000 to 5,000 hold buffers, because the 1,630 address, enable and data
+  inputs of the macros need two or three buffers each to cover 55 ps of derated
+  hold at FF (``wmask_in`` is tied high and needs none).
+
+With the clock tree the block will have about 55,000 to 58,000 instances
+(planned).
+
+Header pipeline
+---------------
+
+A header presented at the ingress pins in cycle 0 leaves the egress pins in
+cycle 6. Payload beats follow their header through the same stages, one per
+cycle.
+
+==== ===== ====================================================================
+Edge Stage Work
+==== ===== ====================================================================
+1    IN    pin register, buffer bypass when the buffer is empty, header decode
+2    LK    ``ctx`` latched in the table macros, valid flop read, slot tag match
+3    CC    table word (320 bits) and destinations registered: lowest set bit of
+           the rank, parent, children, RD and RH partners, expected count.
+           Release and status room reserved.
+4    RW    destination selected by ``alg``, header rewritten or multicast
+           marked, route beat inserted
+5    MG    egress arbitration between forward, release and status streams
+6    OUT   pin register
+==== ===== ====================================================================
+
+The CCU computes the destinations of all four algorithms in parallel at CC,
+and RW selects one by ``alg``. A configuration packet acts at
+LK. Its effect on the valid flops and the slot table is bypassed to the lookup
+one cycle behind it, so that a lookup right after a configuration packet of the
+same ``ctx`` sees the effect.
+
+Reduction pipeline
+------------------
+
+Contribution beats enter the lanes at CC. The reduction stages are not held,
+because write-back has nowhere to wait.
+
+==== ===== ======================================================================
+Edge Stage Work
+==== ===== ======================================================================
+3    RD    row address latched in the four macros of the bank (the CC edge)
+4    X1    accumulator word registered, contribution unpacked (BF16 widened,
+           special values flagged)
+5    X2    FP32 add, INT32 add, max or min in one cycle, into the result register
+6    WB    write register latched in the bank macros, release FIFO written when
+           the contribution completes its slot
+==== ===== ======================================================================
+
+The accumulate loop closes in one cycle. X2 takes the old value from one of the
+sources below, so back-to-back contributions to one row run at full rate
+without a stall (DR-1).
+
+======================================== =======================
+Case                                     X2 operand
+======================================== =======================
+first contribution to the slot           identity of ``redop``
+last beat on the same row 1 cycle ahead  result register
+last beat on the same row 2 cycles ahead write register
+last beat on the same row 3 cycles ahead previous-write register
+otherwise                                macro word
+======================================== =======================
+
+The third source is needed because a read and a write of one row at the same
+edge return the old word. The first contribution is combined with the identity,
+as the interface specification requires under Reduction, so that its values
+pass the same subnormal and NaN rules as later ones. A beat held at CC repeats
+its bank read in each held cycle to avoid a stale word.
+
+Memories
+--------
+
+Each communicator entry is split over three single-port macros. The valid bits
+are flops, so VALIDATE and FREE take one cycle.
+
+===== =================== =====================================================
+Macro Type                Contents of word ``ctx``
+===== =================== =====================================================
+T0    ``fakeram_256x128`` peer IDs 0 to 7
+T1    ``fakeram_256x128`` peer IDs 8 to 15
+M     ``fakeram_256x64``  size minus 1, rank, 16-bit peer mask, 5-bit ``steps``
+===== =================== =====================================================
+
+Peer k is the endpoint of rank ``rank XOR 2^k``, as in the communicator table of
+"A Novel Approach to Supporting Communicators for In-Switch Processing of MPI
+Collectives" (sections 3.1 and 4.2). A WRITE computes the mask and ``steps``
+when it stores the entry, so the lookup does no magnitude compare. Lookups and
+configuration writes come from one ordered stream and use the macros in LK, so
+they never meet in one cycle.
+
+The accumulators are 64 slots of 64 values of 32 bits, that is 512 rows of 256
+bits at 8 lanes. Slot s owns rows 8s to 8s+7. FP32 and INT32 beat b uses row
+8s+b, and BF16 beat b uses rows 8s+2b and 8s+2b+1, which is why a BF16
+contribution is limited to 4 beats (DR-2). The sixteen ``fakeregfile_128x64``
+two-port macros are arranged as follows:
+
+- bank = row mod 4 and the macro address is row div 4, so four banks of 128
+  rows match the macro depth,
+- macro column p holds lanes 2p and 2p+1 (64 bits) in all four banks,
+- column p with lanes 2p and 2p+1 forms one slice of the floorplan.
+
+The slot table keeps the key (``ctx``, ``tag``, ``step``), ``dtype``, ``redop``, ``len``, the
+arrival count and the expected count of each slot.
+
+Latency and throughput
+----------------------
+
+The latencies stated in the interface specification under Latency and
+throughput follow from the two pipeline tables when neither link holds:
+
+- Header. IN to OUT is six edges, so a header presented in cycle 0 leaves in
+  cycle 6, at the bound.
+- FP32 and INT32 result. A 1-beat completing contribution reaches WB and the
+  release FIFO at edge 6, the merge register at edge 7 and the output register
+  at edge 8. The result leaves in cycle 8, one under the bound of 9. In a
+  longer contribution the first result beat is written earlier, so it can
+  leave sooner.
+- BF16 result. A result beat packs both rows of one contribution beat, and the
+  second row reaches WB one edge later. The beat is rounded to nearest even on
+  its way into the release FIFO, and a 1-beat result leaves in cycle 9, at the
+  bound.
+- Pass-through. Stage 1 is the input register and stage 2 the output register,
+  so a flit leaves two cycles after it arrives.
+
+Throughput follows from the beat width and the lane count. IN to OUT moves
+one beat per cycle, and LK makes one lookup per cycle. In the lanes:
+
+- 8 lanes of 32 bits take one FP32 or INT32 beat per cycle, which is 8 FP32
+  elements per cycle.
+- A BF16 beat holds 16 values and takes two lane cycles, so it is held at CC for
+  a second cycle and BF16 contributions enter at half the beat rate.
+- At 4 lanes the reduction rates are halved.
+
+A multicast packet gets one route beat after its header. A stream of 1-beat
+BT_DOWN packets therefore leaves at one packet per two cycles, although the
+block still moves one beat per cycle (DR-10).
+
+The bench prints these figures, and the targets are:
+
+======================================= ============= =========================================
+Figure                                  Target        Run
+======================================= ============= =========================================
+``beats_per_cycle``                     at least 0.98 ``+test=workload``
+``fp32_elements_per_cycle`` / ``lanes`` at least 0.98 ``+test=workload``
+``lookups_per_cycle``                   at least 0.98 ``+test=lookup`` (1-beat unicast packets)
+======================================= ============= =========================================
+
+Flow control and the release reservation
+----------------------------------------
+
+Both links follow the credit rules of the interface specification under Links
+and credits. A credit goes back when a beat leaves the ingress buffer. The block's
+registers add 3 cycles to the credit round trip, so 8 entries keep one beat per
+cycle while the sender turns a credit into a beat within 5 cycles (planned).
+
+A hold at MG, for lack of egress credit or while another stream owns the merge,
+reaches back through RW and CC to IN, and the ingress buffer absorbs it.
+
+The merge moves whole packets and takes the forward, release and status streams
+in turn. The release FIFO holds 8 beats, one result of the largest size (8 FP32
+beats), and the status FIFO holds 4 one-beat packets. These rules keep the merge
+free of deadlock (DR-3):
+
+- A contribution that completes its slot leaves CC only when ``len`` + 1
+  release entries are free and unreserved. It reserves them there, and WB fills
+  them.
+- A packet that will produce a status packet leaves CC only with one status
+  entry reserved.
+- The merge starts a status packet when it is in the FIFO, and a release
+  packet once the last beat of its contribution has left CC. From then on the
+  lanes deliver each result beat within four edges without a hold.
+- The merge starts a forward packet at its header, because the reservations
+  ensure that nothing behind CC can hold its remaining beats.
+
+With no free slot a new contribution is refused with FULL and dropped, because
+holding the single ingress stream would also hold the contributions that free
+slots. Software recovers with ABORT or FREE (DR-4).
+
+Test and clock gating
+---------------------
+
+We use full scan in 16 chains stitched by location. ``scan_in`` is on the west
+edge and ``scan_out`` on the east edge, so each chain runs from west to east
+through a horizontal strip of about 10.4 um. The two synchronizer flops are the
+only flops outside the chains. Clock gates are ICGx1 cells behind
+``cre_clock_gate``, with their test enable on ``scan_en``.
+
+=============================================== ===== ===================================
+Gated clock                                     Gates Enable
+=============================================== ===== ===================================
+reduction lane                                  8     a beat in X1, X2 or WB
+accumulator bank read clock                     4     a read of the bank at RD
+accumulator bank write clock                    4     a write of the bank at WB
+table macros T0, T1 and M                       1     lookup or configuration write at LK
+ingress buffer, release and status FIFO entries 20    write of the entry
+slot table entry                                64    allocation or count update
+pass-through stage 1 data                       1     ``pt_in_valid``
+pass-through stage 2 data                       1     stage 1 registered valid
+=============================================== ===== ===================================
+
+The pass-through valid flops are not gated, so that they also load zero, and
+stage 2 loads on stage 1's registered valid (DR-5). Macro clock pins hang on
+the register tree, not on a separate macro tree.
+
+Floorplan
+---------
+
+The core is sized from the first synthesis at a starting utilization of 48%,
+macros included, with a width of 1.2 times the height. The outline is fixed at
+RTL freeze. Macro sizes are taken from the kit LEFs.
+
+====================== =============================== ==========
+Size                   Derivation                      Value
+====================== =============================== ==========
+``fakeram_256x128``    16.72 um x 84 um, 2 instances   2,809 um2
+``fakeram_256x64``     16.72 um x 42 um                702 um2
+``fakeregfile_128x64`` 8.36 um x 33.6 um, 16 instances 4,494 um2
+macro area             sum of the above                8,006 um2
+cell area (planned)    first synthesis                 8,000 um2
+core area              (cell area + 8,006 um2) / 0.48  33,345 um2
+core height            sqrt(core area / 1.2)           166.7 um
+core width             1.2 x height                    200.0 um
+====================== =============================== ==========
+
+Data flow from west to east, and the pass-through bus crosses the data path in
+the middle. The coordinates below are for the planned 200 um by 167 um core.
+
+============================== ========================== =========================================
+Region                         Place (um)                 Notes
+============================== ========================== =========================================
+ingress buffer, classifier     x 0 to 20                  next to the ingress pins
+T0 and T1                      x 25 to 58.4, y 83 to 167  back to back, flush with the north edge
+M                              x 41.7 to 58.4, y 39 to 81 under T1
+CCU, rewrite, slot table       x 55 to 90                 between the table and the lanes
+four slices                    x 85 to 188                25.75 um each, lanes west of their macros
+macro columns                  y 13 to 154                four macros with 2.2 um gaps
+egress merge, output registers x 188 to 200               next to the egress pins
+pass-through stage 1           y 155 to 167               under the north pins
+pass-through stage 2           x 50 to 100, y 0 to 12     between the base and ECO pin groups
+ECO corridor                   x 0 to 100, y 0 to 25      see Keep-outs
+============================== ========================== =========================================
+
+The macro columns stop 1 um short of the 12 um pass-through bands. Column 0
+starts at x 102.4 um, clear of the ECO corridor, and stage 2 sits inside the
+corridor at half density.
+
+======================== ===== =========== ================================
+Macro                    Count Orientation Pin edge faces
+======================== ===== =========== ================================
+T0 (``fakeram_256x128``) 1     R0          west, the ingress band
+T1 (``fakeram_256x128``) 1     MY          east, the CCU
+M (``fakeram_256x64``)   1     MY          east, the CCU
+``fakeregfile_128x64``   16    R0          west, the two lanes of its slice
+======================== ===== =========== ================================
+
+Each macro has its pins on M4 along one long edge, which is west in R0 and east
+in MY. T0 and T1 sit back to back because, side by side with both pin edges
+east, T0's 267 pins faced T1's back across 1.56 um (DR-6).
+
+Pins
+~~~~
+
+Pins sit on one track in seven of the lower layer (0.336 um) and one in six of
+the upper layer (0.384 um), which gives 5.58 pins per um of edge.
+
+===== =================================================================== ==== ====== =====
+Edge  Ports                                                               Pins Layers Span
+===== =================================================================== ==== ====== =====
+west  ``in_*``, ``node_id``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` 359  M4, M6 64 um
+east  ``eg_*``, ``scan_out``                                              340  M4, M6 61 um
+north ``pt_in_valid``, ``pt_in_data``                                     545  M5, M7 98 um
+south ``pt_out_valid``, ``pt_out_data``                                   545  M5, M7 98 um
+===== =================================================================== ==== ====== =====
+
+The west group is centred on the ingress band above the ECO corridor, with
+``clk`` and ``rst_n`` at mid-height. The north and south groups run from x 51 to
+149 um. The west end of the north group lies over T1 and its channel. Those pins
+are on M5 and M7, above the macro's M4 obstruction, and their stage 1 flops sit
+east of the channel.
+
+The pass-through bus is spread over 98 um to relieve the slices that it crosses
+(DR-7). A 25.75 um slice then carries 545 x 25.75 / 98 = 143 bus wires beside
+its 274 lane-to-macro wires, which is 417 of about 820 usable vertical tracks on
+M3, M5 and M7, or 51%. We accept up to 70% in the congestion map. Above that,
+columns 1 and 2 go back to back under the bus with their lanes outside, since
+the macros use no layer above M4.
+
+Keep-outs
+~~~~~~~~~
+
+- Standard cell rows stay 2 um from each macro.
+- No macro pin edge faces another macro closer than 8 um.
+- A 5 um strip in front of each macro pin edge is kept for hold buffers.
+- The ECO corridor holds no macros and has a 50% placement blockage. Routing
+  blockages on M4 and M6 reserve about 600 of its 911 horizontal tracks (521 on
+  M4 and 390 on M6 in 25 um) for the 545 ``pt_out`` nets that the ECO reroutes
+  (DR-11). The ECO script removes them.
+- M8 and M9 carry power only. Signals use M1 to M7.
+
+Power grid
+----------
+
+M1 and M2 follow the rows. M5 and M6 straps cover the core at the platform
+pitch (2.16 um on M5, 4.32 um on M6). Over each macro the M5 straps are joined
+to the macro's M4 supply pins, and over the accumulator columns the M5 pitch is
+halved to 1.08 um (planned). M8 and M9 carry a wide mesh whose M9 block pins
+feed the grid. M7 holds only the via stacks between M6 and M8, so it stays a
+signal layer.
+
+The static drop is limited to 2% of 0.7 V, that is 14 mV on each rail at TT,
+counted from the block's M9 pins. The switch top budgets its drop to those
+pins. The macros draw 80 mW by the specification's estimates (6 mW for each
+``fakeram_256x128``, 4 mW for each of the other 17), probably more than half of
+the block. An accumulator column draws 4 x 4 mW / 0.7 V = 23 mA (estimate), so
+each rail from the M9 pins to a column's M4 pins must stay below about 0.6 ohm.
+Because the macro figures rest on typical-only abstract views, the IR result is
+an estimate as well.
+
+Timing budgets
+--------------
+
+======================== ===========================================================
+Item                     Budget
+======================== ===========================================================
+period                   1,250 ps at SS
+uncertainty              30 ps setup, 8 ps hold
+on-chip variation        5% derate on cells and wires
+macro views              typical only, so a further 10% derate
+macro clock to output    218 ps in the view, 240 ps derated
+macro hold               50 ps in the view, 55 ps derated
+flop-to-flop logic       about 1,050 ps, after uncertainty, about 60 ps of derate
+                         and about 100 ps of scan-flop clock-to-output and setup
+logic after a table read about 910 ps, with the macro's 240 ps in place of the flop
+port delay               450 ps, leaving about 700 ps of wire and port buffer inside
+======================== ===========================================================
+
+We expect these paths to bind:
+
+- the one-cycle FP32 accumulate loop in X2, with the operand mux in front,
+- the table word into the CCU destinations,
+- the slot tag match at LK into the row address of sixteen macros at RD,
+- the 320-bit merge into the output register.
+
+Long paths are fixed in the RTL until placed SS timing with scan and clock gates
+is within 5% of the period (62 ps). LVT serves the flops and clock buffers, and
+SLVT is limited to 25% of cells.
+
+The ECO
+-------
+
+The change order is applied as a script on the signed-off routed base database,
+with no RTL change.
+
+=================== ===================== ===============================
+Item                Base                  ECO revision
+=================== ===================== ===============================
+ingress input delay 450 ps                550 ps
+egress output delay 450 ps                550 ps
+``pt_in`` pins      north, x 51 to 149 um unchanged
+``pt_out`` pins     south, x 51 to 149 um south, x 1 to 99 um (west half)
+changed instances                         at most 3%, about 1,700
+=================== ===================== ===============================
+
+The clock tree, the flops and the macros are frozen, and only data-path cells
+are resized, added or moved. Because the ports are registered at the pins, the extra
+100 ps on ingress and egress costs only resizing of port buffers. The 545
+``pt_out`` port buffers move with their pins, about 1% of the instances. Stage 2
+is placed between the two pin groups in the base run, so that both groups meet
+the 450 ps pass-through budget without moving a flop.
+
+The script applies the new constraints, removes the corridor blockages, moves
+the pins, reroutes the touched nets and repairs timing. Its sign-off
+configuration takes the same limits, a [frozen] table and the new budgets. A
+run record gives the worst slack on ingress, egress and pass-through before and
+after the ECO.
+
+Open points
+-----------
+
+- At ``LANES`` = 4 a BF16 result beat spans four rows, which by the count above
+  gives 11 cycles. Skipping the merge register brings it to 10, still over the
+  bound of 9, so 4 lanes would need a further pipeline change and a new review
+  (DR-9). FP32 at 4 lanes gives 9.
+- If the one-cycle X2 loop cannot meet 1.25 ns at SS within the SLVT limit, a
+  two-stage adder with 1-beat contributions alternating between two rows of the
+  slot adds a stage and a combining pass at release. That gives at least 10
+  cycles, so it is not a complete fallback, and the loop slack must be proved at
+  trial placement (DR-1).
+- The 8-beat release FIFO keeps the full rate while at most every other
+  contribution longer than 4 beats completes its slot, which covers RD, RH and
+  BT_UP with children. An unbroken stream of completing contributions of 5 to
+  8 beats (BT_UP at a leaf rank) needs twice their length in entries, so it
+  is held at CC for part of each packet. A 16-beat FIFO would remove this at
+  about 2,500 more cells (planned).
