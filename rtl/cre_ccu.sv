@@ -29,7 +29,7 @@ module cre_ccu (
   assign mask = meta[47:32];
   assign steps = meta[52:48];
   assign lowest = meta[56:53];
-  assign meta_rank_zero = meta[57];
+  assign meta_rank_zero = ~meta[57];
   assign child_count = meta[62:58];
 
   // PARTNER AND CHECKS

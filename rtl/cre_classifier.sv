@@ -183,10 +183,10 @@ module cre_classifier (
 
   always_comb begin
     if (lk_config) begin
-      if (lk_hdr[35:34] == OP_WRITE && lk_hdr[62:60] != 3'd1) begin
-        code = CODE_ERROR;
-      end else if (lk_hdr[35:34] == OP_WRITE && entry_valid) begin
+      if (lk_hdr[35:34] == OP_WRITE && entry_valid) begin
         code = CODE_BUSY;
+      end else if (lk_hdr[35:34] == OP_WRITE && lk_hdr[62:60] != 3'd1) begin
+        code = CODE_ERROR;
       end else begin
         code = CODE_OK;
       end

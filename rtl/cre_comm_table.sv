@@ -118,7 +118,9 @@ module cre_comm_table (
     end
   end
 
-  assign meta_word = {1'b0, child_count, rank_zero, lowest, steps, mask, rank, last_rank};
+  // The rank flag is stored inverted so that an all-zero word reads as rank 0
+  // of a communicator of one.
+  assign meta_word = {1'b0, child_count, ~rank_zero, lowest, steps, mask, rank, last_rank};
 
   // MACROS
 

@@ -79,8 +79,8 @@ module cre_slot_table (
   logic [SLOTS-1:0] attributes_differ;
   logic [SLOTS-1:0] selected;
   logic [SLOTS-1:0] released;
-  logic [4:0]       entry_count [SLOTS];
-  logic [4:0]       new_count;
+  logic [4:0]       entry_remaining [SLOTS];
+  logic [4:0]       new_remaining;
   logic             completing;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_entry
@@ -102,7 +102,7 @@ module cre_slot_table (
       tag <= lk_tag;
       step <= lk_step;
       attributes <= lk_attributes;
-      entry_count[i] <= new_count;
+      entry_remaining[i] <= new_remaining;
     end
 
     assign hit[i] = live[i] && ctx == lk_ctx && tag == lk_tag && step == lk_step;
@@ -113,16 +113,16 @@ module cre_slot_table (
   // MATCH AND ALLOCATION
 
   logic [5:0] hit_slot;
-  logic [4:0] hit_count;
+  logic [4:0] hit_remaining;
   logic [5:0] free_slot;
   logic [5:0] chosen_slot;
 
   always_comb begin
     hit_slot = 6'd0;
-    hit_count = 5'd0;
+    hit_remaining = 5'd0;
     for (int i = 0; i < SLOTS; i++) begin
       hit_slot = hit_slot | (hit[i] ? 6'(i) : 6'd0);
-      hit_count = hit_count | (hit[i] ? entry_count[i] : 5'd0);
+      hit_remaining = hit_remaining | (hit[i] ? entry_remaining[i] : 5'd0);
     end
   end
 
@@ -146,8 +146,9 @@ module cre_slot_table (
     end
   end
 
-  assign new_count = (slot_hit ? hit_count : 5'd0) + 5'd1;
-  assign completing = new_count == expected;
+  // A slot counts down from the expected count of its first contribution.
+  assign new_remaining = (slot_hit ? hit_remaining : expected) - 5'd1;
+  assign completing = new_remaining == 5'd0;
 
   // A slot is freed as soon as the completing header moves into CC. Its later
   // beats still use the rows, which is safe because the next packet looks up
