@@ -1,0 +1,14 @@
+module ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+
+  reg open;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      open = ENA | SE;
+
+  assign GCLK = CLK & open;
+endmodule
