@@ -1,0 +1,23 @@
+// Reset synchronizer: asserted at once by rst_n, released on the second rising edge.
+module cre_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic reset
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign reset = !second_stage;
+
+endmodule

@@ -1,0 +1,17 @@
+module fakeram_256x128 (clk, ce_in, we_in, addr_in, wd_in, rd_out);
+  input clk;
+  input ce_in;
+  input we_in;
+  input [7:0] addr_in;
+  input [127:0] wd_in;
+  output reg [127:0] rd_out;
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk)
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+endmodule
