@@ -441,13 +441,14 @@ def hazards():
     case.drain()
     children = case.children(33)
 
-    # Back-to-back one-beat contributions to one slot, two instances per key
+    # Back-to-back one-beat contributions to one slot, two instances per key. BF16 beats queue at half
+    # rate, so only FP32 and INT32 results are held to the latency bound here.
     for dtype, redop in [(FP32, SUM), (FP32, MAX), (INT32, SUM), (BF16, SUM), (FP32, MIN), (INT32, MIN)]:
         case.measure_start()
         for _ in range(2):
             for source in children + [host]:
                 case.coll(33, BT_UP, source, redop=redop, dtype=dtype, tag=1 + dtype * 3 + redop, length=1,
-                          beats=payload(case.rng, dtype, 1, corners=0.2), measure_result=True)
+                          beats=payload(case.rng, dtype, 1, corners=0.2), measure_result=dtype != BF16)
         case.measure_stop(minimum_permille=990 if dtype != BF16 else 490)
         case.drain()
 
@@ -731,13 +732,16 @@ def random_run(seed):
         dtype = rng.choice([FP32, INT32, BF16])
         redop = rng.choice([SUM, MAX, MIN])
         length = rng.randint(1, 4 if dtype == BF16 else 8)
-        tag = rng.randrange(12)
+        tag = rng.randrange(6)
         step = rng.randrange(max(steps, 1) + 1)
         beats = payload(rng, dtype, length, corners=0.2)
+        # Each algorithm keeps its own tags, because the expected count of a key shared by two algorithms
+        # would depend on which one opened the slot.
         if choice < 0.35:
             alg = rng.choice([RD, RH])
             source = host if rng.random() < 0.5 else case.partner(ctx, alg, min(step, steps - 1))
-            case.coll(ctx, alg, source, redop=redop, dtype=dtype, step=step, tag=tag, beats=beats)
+            case.coll(ctx, alg, source, redop=redop, dtype=dtype, step=step, tag=tag + (6 if alg == RD else 12),
+                      beats=beats)
         elif choice < 0.55:
             case.coll(ctx, BT_UP, rng.choice([host, 0x0101, 0x0202]), redop=redop, dtype=dtype, step=step,
                       tag=tag, beats=beats)
