@@ -70,6 +70,11 @@ class Case:
         self.record(RESET, aux=cycles)
         self.model.reset()
 
+    def node(self, node_id):
+        self.record(NODE, aux=node_id)
+        self.node_id = node_id
+        self.model.node_id = node_id
+
     def arm_reset(self, cycles):
         self.record(ARM, aux=cycles)
 
@@ -298,7 +303,7 @@ def latency():
 
 
 def config():
-    case = Case("config", NODE_ID, 12, gap=20, delay=(1, 6))
+    case = Case("config", NODE_ID, 12, gap=0, delay=(1, 6))
     host = NODE_ID
 
     # Write, validate, busy
@@ -389,6 +394,14 @@ def collectives():
             case.coll(ctx, RD, 0x0400 + ctx, combine=0, step=step)
             case.coll(ctx, RH, 0x0400 + ctx, combine=0, step=step)
         case.coll(ctx, RD, host, combine=0, step=15)
+    case.drain()
+
+    # Longest multicast and forwarded packets
+    case.coll(10, BT_DOWN, 0x0300, combine=0, length=8)
+    case.coll(11, BT_DOWN, 0x0301, combine=0, length=8)
+    case.coll(11, RD, host, combine=0, dtype=BF16, length=8)
+    case.coll(11, RH, 0x0302, combine=0, dtype=BF16, redop=3, length=8)
+    case.coll(18, BT_UP, 0x0303, combine=0, dtype=3, length=8)
     case.drain()
 
     # Reductions over trees
@@ -539,6 +552,14 @@ def errors():
     case.coll(40, BT_DOWN, host, combine=0, mcast=1)
     case.drain()
 
+    # Refusals queue behind withheld egress credits
+    case.withhold(150)
+    for tag in range(24):
+        case.coll(42 if tag % 3 else 40, RD, host, tag=tag, step=9, length=1 + tag % 4)
+        if tag % 5 == 0:
+            case.cfg(ABORT, 40, tag=tag)
+    case.drain()
+
     # Fill every slot
     for tag in range(64):
         case.coll(40 if tag < 40 else 41, RD, host, tag=tag, step=tag % 3, length=1,
@@ -618,12 +639,16 @@ def reset():
         case.coll(51, RD, host, tag=20 + tag, length=8)
     case.drain()
 
-    # Reset in the middle of a long run of one-beat packets
+    # Reset in the middle of a long run of one-beat packets, with a new node ID
     for tag in range(30):
         case.coll(51, RD, host, combine=0, tag=tag, length=1)
     case.reset(2)
+    case.node(0x0B06)
+    case.communicator(51, 2, 0)
     for tag in range(30):
-        case.coll(51, RD, host, combine=0, tag=tag, length=1)
+        case.coll(51, RD, 0x0B06 if tag % 2 else host, combine=0, tag=tag, length=1)
+        case.coll(51, RD, 0x0B06 if tag % 3 else partner, tag=tag, length=1)
+    case.send(make_header(dst=host, src=0x0B06, kind=COLL, alg=BT_UP, ctx=51, len=0), payload(case.rng, FP32, 1))
     case.idle(30)
     case.end()
     return case
@@ -718,13 +743,19 @@ def workload():
 
 def random_run(seed):
     case = Case(f"random_{seed}", NODE_ID + seed, 100 + seed, gap=30, delay=(1, 5 + 6 * seed),
-                depth=[16, 6, 10][seed % 3], passthrough=40)
+                depth=[16, 6, 31][seed % 3], passthrough=40)
     rng = case.rng
     host = case.node_id
     layouts = {90: (16, 3), 91: (8, 0), 92: (5, 4), 93: (64, 33)}
     for ctx, (size, rank) in layouts.items():
         case.communicator(ctx, size, rank)
-    for _ in range(700):
+    for operation in range(1000):
+        if operation == 500:
+            case.arm_reset(rng.randint(20, 200))
+        if operation == 540:
+            case.reset(rng.randint(1, 4))
+            for ctx in layouts:
+                case.cfg(VALIDATE, ctx)
         choice = rng.random()
         ctx = rng.choice(list(layouts))
         size, rank = layouts[ctx]

@@ -492,6 +492,9 @@ module cancan_cre_tb;
     in_hdr <= header_of(index);
     in_data <= data_of(index);
     credit--;
+    if (first_after_reset && resets_done > 0)
+      $display("reset %0d: first ingress beat taken at edge %0d, %0d edges after rst_n rose", resets_done, cycle + 1,
+               cycle + 1 - reset_rise);
     first_after_reset = 1'b0;
     last_progress = cycle;
     if (flags_of(index)[SOP])
@@ -655,6 +658,16 @@ module cancan_cre_tb;
       run_crossbar();
       granted_history[cycle & 7] = granted;
       run_sender();
+
+      // Noise on the link inputs, which the block must ignore while rst_n is low
+      if (resetting) begin
+        in_valid <= next_random() % 2 == 0;
+        in_sop <= next_random() % 2 == 0;
+        in_eop <= next_random() % 2 == 0;
+        in_hdr <= {next_random(), next_random()};
+        in_data <= {8{next_random()}};
+        eg_credit <= next_random() % 2 == 0;
+      end
       pt_in_valid <= random_range(0, 99) < passthrough_percent;
       pt_in_data <= {next_random(), next_random(), next_random(), next_random(), next_random(), next_random(),
                      next_random(), next_random(), next_random(), next_random(), next_random(), next_random(),
