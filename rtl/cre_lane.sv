@@ -291,7 +291,7 @@ module cre_lane (
   // CLOSE PATH
 
   // Differences on this path are exact, so a result below 2^-126 is flushed without rounding first. The count of
-  // leading zeros is taken from both differences while the borrow settles.
+  // leading zeros is taken, and the shift made, on both differences while the borrow settles.
   logic [24:0] a_frame;
   logic [24:0] c_frame;
   logic [25:0] a_minus_c_frame;
@@ -303,6 +303,8 @@ module cre_lane (
   logic [4:0]  a_first_zeros;
   logic [4:0]  c_first_zeros;
   logic [4:0]  close_zeros;
+  logic [22:0] a_shifted_fraction;
+  logic [22:0] c_shifted_fraction;
   logic [22:0] close_fraction;
   logic [8:0]  close_exponent;
   logic        close_wanted;
@@ -331,7 +333,9 @@ module cre_lane (
   end
 
   assign close_zeros = close_a_wins ? a_first_zeros : c_first_zeros;
-  assign close_fraction = close_magnitude[22:0] << close_zeros;
+  assign a_shifted_fraction = a_minus_c_frame[22:0] << a_first_zeros;
+  assign c_shifted_fraction = c_minus_a_frame[22:0] << c_first_zeros;
+  assign close_fraction = close_a_wins ? a_shifted_fraction : c_shifted_fraction;
   assign close_exponent = {1'b0, close_top} - 9'd1 - {4'd0, close_zeros};
   assign close_wanted = subtract && (exponent_equal || a_one_above || c_one_above) && !close_magnitude[24];
 
