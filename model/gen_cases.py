@@ -303,7 +303,7 @@ def latency():
 
 
 def config():
-    case = Case("config", NODE_ID, 12, gap=0, delay=(1, 6))
+    case = Case("config", NODE_ID, 12, gap=0, delay=(1, 6), depth=2)
     host = NODE_ID
 
     # Write, validate, busy
@@ -655,7 +655,7 @@ def reset():
 
 
 def passthrough():
-    case = Case("passthrough", NODE_ID, 17, gap=40, delay=(1, 8), passthrough=55)
+    case = Case("passthrough", NODE_ID, 17, gap=40, delay=(1, 8), depth=1, passthrough=55)
     case.communicator(60, 4, 1)
     for tag in range(20):
         case.coll(60, RD, NODE_ID, combine=0, tag=tag, length=1 + tag % 3)
