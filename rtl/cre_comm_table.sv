@@ -72,6 +72,7 @@ module cre_comm_table (
   logic [15:0] mask;
   logic [4:0]  steps;
   logic [3:0]  lowest;
+  logic [15:0] below_lowest;            // bit k: rank bits k down to 0 are clear
   logic        rank_zero;
   logic [15:0] children;
   logic [4:0]  child_count;
@@ -106,10 +107,15 @@ module cre_comm_table (
   end
 
   always_comb begin
+    logic seen;
+    seen = 1'b0;
     for (int k = 0; k < 16; k++) begin
-      children[k] = mask[k] & (rank_zero | 4'(k) < lowest);
+      seen = seen | rank[k];
+      below_lowest[k] = ~seen;
     end
   end
+
+  assign children = mask & below_lowest;
 
   always_comb begin
     child_count = 5'd0;

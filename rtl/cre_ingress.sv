@@ -103,7 +103,11 @@ module cre_ingress (
   logic [255:0] entry_data [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic         sop;
+    logic         eop;
+    logic [63:0]  hdr;
+    logic [255:0] data;
 
     cre_clock_gate u_gate (
       .clk         (clk),
@@ -113,11 +117,16 @@ module cre_ingress (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_sop[i] <= port_sop;
-      entry_eop[i] <= port_eop;
-      entry_hdr[i] <= beat_hdr;
-      entry_data[i] <= port_data;
+      sop <= port_sop;
+      eop <= port_eop;
+      hdr <= beat_hdr;
+      data <= port_data;
     end
+
+    assign entry_sop[i] = sop;
+    assign entry_eop[i] = eop;
+    assign entry_hdr[i] = hdr;
+    assign entry_data[i] = data;
   end
 
   // OFFERED BEAT

@@ -1,4 +1,4 @@
-// Rewrite stage: forward beat register with the new header and the multicast route beat.
+// Rewrite stage: forward beat buffer with the new header and the multicast route beat.
 module cre_rewrite (
   input  logic         clk,
   input  logic         reset,
@@ -55,34 +55,67 @@ module cre_rewrite (
     end
   end
 
-  // RW REGISTER
+  // RW BUFFER
 
-  logic rw_clk;
+  // Two entries let forward beats keep flowing while the merge sends a
+  // release packet.
+  logic         entry_sop  [2];
+  logic         entry_eop  [2];
+  logic [63:0]  entry_hdr  [2];
+  logic [255:0] entry_data [2];
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [1:0]   fill;
+  logic         taken;
 
-  assign ready = ~fwd_valid | fwd_ready;
+  assign ready = fill != 2'd2;
+  assign taken = fwd_valid & fwd_ready;
 
-  cre_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (test_enable),
-    .gated_clk   (rw_clk)
-  );
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic         entry_clk;
+    logic         sop;
+    logic         eop;
+    logic [63:0]  hdr;
+    logic [255:0] data;
 
-  // The route beat opens a multicast packet, so the header beat that follows
-  // it loses its sop.
-  always_ff @(posedge rw_clk) begin
-    fwd_sop <= route_load | (cc_sop & ~multicast);
-    fwd_eop <= ~route_load & cc_eop;
-    fwd_hdr <= new_hdr;
-    fwd_data <= route_load ? peers : cc_data;
+    cre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load && write_pointer == 1'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    // The route beat opens a multicast packet, so the header beat that
+    // follows it loses its sop.
+    always_ff @(posedge entry_clk) begin
+      sop <= route_load | (cc_sop & ~multicast);
+      eop <= ~route_load & cc_eop;
+      hdr <= new_hdr;
+      data <= route_load ? peers : cc_data;
+    end
+
+    assign entry_sop[i] = sop;
+    assign entry_eop[i] = eop;
+    assign entry_hdr[i] = hdr;
+    assign entry_data[i] = data;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fwd_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      fill <= 2'd0;
     end else begin
-      fwd_valid <= load | (fwd_valid & ~fwd_ready);
+      write_pointer <= write_pointer ^ load;
+      read_pointer <= read_pointer ^ taken;
+      fill <= fill + {1'b0, load} - {1'b0, taken};
     end
   end
+
+  assign fwd_valid = fill != 2'd0;
+  assign fwd_sop = entry_sop[read_pointer];
+  assign fwd_eop = entry_eop[read_pointer];
+  assign fwd_hdr = entry_hdr[read_pointer];
+  assign fwd_data = entry_data[read_pointer];
 
 endmodule

@@ -89,6 +89,7 @@ module cre_slot_table (
     logic [6:0] tag;
     logic [3:0] step;
     logic [6:0] attributes;
+    logic [4:0] remaining;
 
     cre_clock_gate u_gate (
       .clk         (clk),
@@ -102,8 +103,10 @@ module cre_slot_table (
       tag <= lk_tag;
       step <= lk_step;
       attributes <= lk_attributes;
-      entry_remaining[i] <= new_remaining;
+      remaining <= new_remaining;
     end
+
+    assign entry_remaining[i] = remaining;
 
     assign hit[i] = live[i] && ctx == lk_ctx && tag == lk_tag && step == lk_step;
     assign attributes_differ[i] = attributes != lk_attributes;
