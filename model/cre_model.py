@@ -377,6 +377,3 @@ class CreModel:
                 result = self.to_host(result)
             outputs.append(("release", Packet(result, pack_result(dtype, slot.accumulators[:len(operands)]))))
         return outputs
-
-    def live_slots(self):
-        return len(self.slots)

@@ -272,13 +272,11 @@ def latency():
         case.send(header, [case.rng.getrandbits(256) for _ in range(get_field(header, "len") + 1)],
                   measure_header=True)
         case.drain()
-    for alg, combine, src, length in [(BT_UP, 0, 0x0333, 1), (BT_UP, 0, 0x0333, 5), (BT_DOWN, 0, 0x0333, 1),
-                                      (BT_DOWN, 0, 0x0333, 3), (RD, 0, host, 1), (RD, 0, rd_partner, 2),
-                                      (RH, 0, host, 1)]:
-        case.coll(1 if alg != RD else 3, alg, src, combine=combine, length=length, measure_header=True)
+    routed = [(1, BT_UP, 0x0333, 1), (1, BT_UP, 0x0333, 5), (1, BT_DOWN, 0x0333, 1), (1, BT_DOWN, 0x0333, 3),
+              (3, RD, host, 1), (3, RD, rd_partner, 2), (1, RH, host, 1), (2, BT_UP, 0x0333, 1)]
+    for ctx, alg, src, length in routed:
+        case.coll(ctx, alg, src, combine=0, length=length, measure_header=True)
         case.drain()
-    case.coll(2, BT_UP, 0x0333, combine=0, length=1, measure_header=True)
-    case.drain()
     case.coll(3, RD, host, combine=1, tag=9, length=1, measure_header=True)
     case.drain()
 
@@ -490,8 +488,27 @@ def hazards():
         case.coll(33, BT_UP, source, tag=73, dtype=INT32, redop=MIN, length=3)
     case.drain()
 
-    # Egress credits withheld, then completing and forwarding contributions
+    # Slots freed and taken again while their last beats are still in the lanes
     partner = case.partner(31, RD, 0)
+    for length in (1, 2):
+        for dtype in (FP32, INT32, BF16):
+            tag = 80 + 3 * length + dtype
+            case.coll(31, RD, partner, dtype=dtype, tag=tag, length=length,
+                      beats=payload(case.rng, dtype, length, corners=0.3))
+            case.cfg(ABORT, 31, tag=tag)
+            for source in (partner, host):
+                case.coll(31, RD, source, dtype=dtype, tag=tag, length=length,
+                          beats=payload(case.rng, dtype, length, corners=0.3))
+            case.coll(31, RD, partner, dtype=dtype, tag=tag + 20, length=length)
+            case.coll(31, RD, host, dtype=dtype, tag=tag + 20, length=length)
+            case.coll(31, RD, partner, dtype=dtype, tag=tag + 40, redop=MAX, length=length)
+            case.cfg(FREE, 31)
+            case.cfg(VALIDATE, 31)
+            case.coll(31, RD, host, dtype=dtype, tag=tag + 40, redop=MAX, length=length)
+            case.coll(31, RD, partner, dtype=dtype, tag=tag + 40, redop=MAX, length=length)
+    case.drain()
+
+    # Egress credits withheld, then completing and forwarding contributions
     for tag in range(8):
         case.coll(31, RD, partner if tag % 2 else host, tag=tag, length=8)
     case.drain()
@@ -563,7 +580,7 @@ def errors():
     # Fill every slot
     for tag in range(64):
         case.coll(40 if tag < 40 else 41, RD, host, tag=tag, step=tag % 3, length=1,
-                  dtype=[FP32, INT32, BF16][tag % 3], beats=None)
+                  dtype=[FP32, INT32, BF16][tag % 3])
     case.coll(41, RD, host, tag=90, length=1)
     case.coll(41, RD, partner, tag=90, length=1)
     case.coll(40, BT_UP, 0x0201, tag=91, length=1)
