@@ -115,14 +115,14 @@ module cancan_cre_tb;
   int arm_left = 0;
 
   // SENDER STATE
-  int ptr = 0;
+  int cursor = 0;
   int credit = 0;
   bit first_after_reset = 1'b0;
   int idle_until = -1;
   int in_sop_cycle [PACKETS];
   int in_eop_cycle [PACKETS];
   int last_progress = 0;
-  int last_ptr = -1;
+  int last_cursor = -1;
 
   // CROSSBAR STATE
   int due [64];
@@ -132,6 +132,7 @@ module cancan_cre_tb;
   int granted = 0;
   int granted_history [8];
   int received = 0;
+  int egress_total = 0;
 
   // CHECKER STATE
   bit in_packet = 1'b0;
@@ -231,7 +232,7 @@ module cancan_cre_tb;
     end
     $display("FIGURE cycles %0d", cycle);
     $display("%0d records, %0d resets, %0d drains, %0d egress beats, %0d pass-through flits checked",
-             record_count, resets_done, drain_count, received, pt_flits);
+             record_count, resets_done, drain_count, egress_total, pt_flits);
     if (errors == 0 && reason == "") begin
       $display("BENCH PASS");
     end else begin
@@ -403,6 +404,7 @@ module cancan_cre_tb;
     end
 
     received++;
+    egress_total++;
     last_progress = cycle;
     last_sop = eg_sop;
     last_eop = eg_eop;
@@ -531,84 +533,84 @@ module cancan_cre_tb;
   task automatic run_sender();
     in_valid <= 1'b0;
     if (armed && arm_left == 0) begin
-      automatic int position = next_reset_from(ptr);
+      automatic int position = next_reset_from(cursor);
       start_reset(position);
-      ptr = position + 1;
+      cursor = position + 1;
       return;
     end
 
-    for (int step = 0; step < 256 && ptr < record_count; step++) begin
-      automatic logic [7:0] kind = kind_of(ptr);
+    for (int step = 0; step < 256 && cursor < record_count; step++) begin
+      automatic logic [7:0] kind = kind_of(cursor);
       if (kind == EXPECT_FORWARD || kind == EXPECT_RELEASE || kind == EXPECT_STATUS) begin
-        ptr++;
+        cursor++;
       end else if (kind == NODE) begin
-        node_id <= records[ptr][335:320];
-        ptr++;
+        node_id <= records[cursor][335:320];
+        cursor++;
       end else if (kind == SETUP) begin
-        gap_percent = int'(records[ptr][7:0]);
-        delay_min = int'(records[ptr][15:8]);
-        delay_max = int'(records[ptr][23:16]);
-        depth = int'(records[ptr][31:24]);
-        passthrough_percent = int'(records[ptr][39:32]);
-        ptr++;
+        gap_percent = int'(records[cursor][7:0]);
+        delay_min = int'(records[cursor][15:8]);
+        delay_max = int'(records[cursor][23:16]);
+        depth = int'(records[cursor][31:24]);
+        passthrough_percent = int'(records[cursor][39:32]);
+        cursor++;
       end else if (kind == RESET) begin
         if (armed)
           break;
-        start_reset(ptr);
-        ptr++;
+        start_reset(cursor);
+        cursor++;
         break;
       end else if (kind == ARM) begin
         armed = 1'b1;
-        arm_left = aux_of(ptr);
-        ptr++;
+        arm_left = aux_of(cursor);
+        cursor++;
       end else if (kind == DRAIN) begin
-        if (!drained(ptr))
+        if (!drained(cursor))
           break;
         drain_count++;
-        ptr++;
+        cursor++;
       end else if (kind == MEASURE_START) begin
         measuring = 1'b1;
         measure_start = cycle;
         measure_beats = 0;
         measure_packets = 0;
         measure_elements = 0;
-        ptr++;
+        cursor++;
       end else if (kind == MEASURE_STOP) begin
-        stop_measure(ptr);
-        ptr++;
+        stop_measure(cursor);
+        cursor++;
       end else if (kind == WITHHOLD) begin
-        withhold_left = aux_of(ptr);
-        ptr++;
+        withhold_left = aux_of(cursor);
+        cursor++;
       end else if (kind == IDLE) begin
         if (idle_until < 0)
-          idle_until = cycle + aux_of(ptr);
+          idle_until = cycle + aux_of(cursor);
         if (cycle < idle_until) begin
           last_progress = cycle;
           break;
         end
         idle_until = -1;
-        ptr++;
+        cursor++;
       end else if (kind == IN_BEAT) begin
         if (resetting || credit == 0)
           break;
         if (!first_after_reset && !measuring && random_range(0, 99) < gap_percent)
           break;
-        drive_beat(ptr);
-        ptr++;
+        drive_beat(cursor);
+        cursor++;
         break;
       end else if (kind == FINISH) begin
-        if (!drained(ptr))
+        if (!drained(cursor))
           break;
         if (idle_until < 0)
           idle_until = cycle + 40;
         if (cycle >= idle_until) begin
-          latency_figures = flags_of(ptr)[0];
+          latency_figures = flags_of(cursor)[0];
           conclude("");
         end
         break;
       end else begin
-        fail($sformatf("unknown record type %02h at record %0d", kind, ptr + 2));
-        ptr++;
+        fail($sformatf("unknown record type %02h at record %0d", kind, cursor + 2));
+        cursor++;
       end
     end
   endtask
@@ -674,13 +676,13 @@ module cancan_cre_tb;
                      next_random(), next_random(), next_random(), next_random(), next_random()};
 
       // Watchdog
-      if (ptr != last_ptr) begin
-        last_ptr = ptr;
+      if (cursor != last_cursor) begin
+        last_cursor = cursor;
         last_progress = cycle;
       end
       if (!finished && cycle - last_progress > STALL_LIMIT) begin
         $display("watchdog: no progress for %0d cycles at record %0d (type %02h), credits %0d, heads %0d %0d %0d",
-                 STALL_LIMIT, ptr + 2, kind_of(ptr), credit, head[0], head[1], head[2]);
+                 STALL_LIMIT, cursor + 2, kind_of(cursor), credit, head[0], head[1], head[2]);
         show_heads();
         conclude("watchdog expired");
       end
