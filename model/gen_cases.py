@@ -183,7 +183,7 @@ class Case:
 FP32_CORNERS = [
     0x7FC00000, 0x7F800001, 0xFFC12345, 0x7F800000, 0xFF800000, 0x00000000, 0x80000000, 0x00000001,
     0x807FFFFF, 0x00800000, 0x80800000, 0x00C00000, 0x7F7FFFFF, 0xFF7FFFFF, 0x3F800000, 0x33800000,
-    0x3F800001, 0xB3800000, 0x4B800000, 0x3F000000,
+    0x3F800001, 0xB3800000, 0x4B800000, 0x3F000000, 0x3FFFFFFF, 0x4B7FFFFF,
 ]
 INT32_CORNERS = [0x7FFFFFFF, 0x80000000, 0xFFFFFFFF, 0x00000000, 0x00000001, 0x80000001, 0x7FFFFFFE]
 BF16_CORNERS = [
@@ -426,6 +426,22 @@ def collectives():
                 first, second = (host, partner) if step % 2 else (partner, host)
                 case.coll(ctx, alg, first, redop=redop, dtype=dtype, step=step, tag=51, length=1 + step % 2)
                 case.coll(ctx, alg, second, redop=redop, dtype=dtype, step=step, tag=51, length=1 + step % 2)
+    case.drain()
+
+    # Rounding carries out of an all-ones significand
+    carries = [
+        (FP32, [0x3FFFFFFF, 0x4B7FFFFF, 0x7F7FFFFF, 0xBFFFFFFF, 0x00FFFFFF, 0x3F7FFFFF, 0xCB7FFFFF, 0x3FFFFFFE],
+               [0x33800000, 0x3F000000, 0x73000000, 0xB3800000, 0x00000001, 0x33000000, 0xBF000000, 0x33800000]),
+        (FP32, [0x3FFFFFFF, 0x7F7FFFFF, 0xBFFFFFFF, 0x3FFFFFFD, 0x00FFFFFF, 0x3F7FFFFF, 0x407FFFFF, 0x3FFFFFFF],
+               [0x3FFFFFFE, 0x7F7FFFFE, 0xBFFFFFFE, 0x3FFFFFFE, 0x00FFFFFE, 0x3F7FFFFE, 0x3FFFFFFF, 0x407FFFFF]),
+        (BF16, [0x3FFF, 0x7F7F, 0xBFFF, 0x3F7F, 0x407F, 0x3FFF, 0x0080, 0xC07F] * 2,
+               [0x3B80, 0x7300, 0xBB80, 0x3B00, 0x3C00, 0x3B00, 0x8080, 0xBC00] * 2),
+    ]
+    partner = case.partner(21, RD, 0)
+    for tag, (dtype, first, second) in enumerate(carries):
+        width = 16 if dtype == BF16 else 32
+        case.coll(21, RD, partner, dtype=dtype, tag=60 + tag, beats=[join_words(first, width)])
+        case.coll(21, RD, host, dtype=dtype, tag=60 + tag, beats=[join_words(second, width)])
     case.drain()
 
     # Not processed here
