@@ -16,6 +16,7 @@ module cre_ccu (
 );
 
   localparam logic [1:0] ALG_BT_UP = 2'd0;
+  localparam logic [1:0] ALG_BT_DOWN = 2'd1;
   localparam logic [1:0] ALG_RD = 2'd2;
 
   // META FIELDS
@@ -75,6 +76,22 @@ module cre_ccu (
     peer <= table_peers[16 * peer_index +: 16];
     children <= child_vector;
     rank_zero <= meta_rank_zero;
+  end
+
+  // ROUTE BEAT PEERS
+
+  // Only a BT_DOWN header needs the whole peer list, so the wide register is
+  // clocked for nothing else.
+  logic route_clk;
+
+  cre_clock_gate u_route_gate (
+    .clk         (clk),
+    .enable      (load & alg == ALG_BT_DOWN),
+    .test_enable (test_enable),
+    .gated_clk   (route_clk)
+  );
+
+  always_ff @(posedge route_clk) begin
     peers <= table_peers;
   end
 
