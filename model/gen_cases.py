@@ -307,7 +307,8 @@ def config():
     # Write, validate, busy
     case.write(5, 8, 3)
     case.cfg(WRITE, 5, length=1, beats=[join_words(case.peers(5, 8, 3), 16), 7 | (3 << 16)])
-    case.cfg(VALIDATE, 5, length=2)
+    case.cfg(VALIDATE, 5, length=7)
+    case.cfg(ABORT, 5, tag=9, length=7)
     case.cfg(WRITE, 5, length=1)
     case.coll(5, RD, host, combine=0, step=1)
     case.coll(5, BT_UP, host, combine=0)
@@ -557,6 +558,8 @@ def errors():
     case.coll(41, RD, partner, dtype=BF16, tag=1, length=5)
     case.coll(41, RD, host, dtype=BF16, tag=2, length=8)
     case.coll(41, RD, partner, dtype=BF16, tag=1, length=4)
+    case.coll(41, RD, host, dtype=BF16, tag=1, length=2)
+    case.coll(41, RD, host, dtype=FP32, tag=1, length=3)
     case.coll(41, RD, partner, dtype=BF16, tag=1, length=3)
 
     # Mixed type, operation and length on one key
