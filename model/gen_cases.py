@@ -727,8 +727,9 @@ def workload():
     case.communicator(83, 64, 8)
     case.drain()
 
-    # Open instances, then keep about 40 slots live
-    rng = case.rng
+    # Open instances, then keep about 40 slots live. The traffic shape has its own generator, so edits to
+    # the payload corner lists leave the measured sequence unchanged.
+    rng = random.Random(20)
     live = []
     next_tag = {80: 0, 81: 0, 82: 0, 83: 0}
     lengths = [1, 1, 2, 2, 4, 8]
@@ -740,9 +741,7 @@ def workload():
         length = rng.choice(lengths)
         redop = rng.choice([SUM, SUM, MAX, MIN])
         if ctx == 82 or (ctx == 83 and rng.random() < 0.5):
-            size, rank, peers = case.communicators[ctx]
-            lsb = (rank & -rank).bit_length() - 1 if rank else 16
-            sources = [peers[k] for k in range(min(lsb, 16)) if rank ^ (1 << k) < size] + [host]
+            sources = case.children(ctx) + [host]
             rng.shuffle(sources)
             return [ctx, BT_UP, 0, tag, length, redop, sources]
         alg = rng.choice([RD, RD, RH])
@@ -754,7 +753,7 @@ def workload():
         ctx, alg, step, tag, length, redop, sources = instance
         source = sources.pop(0)
         case.coll(ctx, alg, source, redop=redop, step=step, tag=tag, length=length,
-                  beats=payload(rng, FP32, length, corners=0.02))
+                  beats=payload(case.rng, FP32, length, corners=0.02))
         if not sources:
             live.remove(instance)
         return length
