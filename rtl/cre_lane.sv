@@ -19,6 +19,19 @@ module cre_lane (
 
   localparam logic [31:0] CANONICAL_NAN = 32'h7fc0_0000;
 
+  typedef struct packed {
+    logic [8:0] a_minus_c;
+    logic [7:0] c_minus_a;
+    logic       equal;
+    logic       one_above;
+    logic       one_below;
+    logic       zero;
+    logic       inf;
+    logic       nan;
+    logic [7:0] top_less;
+    logic       sticky;      // aligning this operand to the contribution shifts out a set bit
+  } operand_decode_t;
+
   logic lane_clk;
 
   cre_clock_gate u_gate (
@@ -77,6 +90,18 @@ module cre_lane (
     end
   end
 
+  // Lowest set fraction bit of the contribution, 23 when the fraction is zero.
+  logic [4:0] issue_trailing;
+
+  always_comb begin
+    issue_trailing = 5'd23;
+    for (int i = 22; i >= 0; i--) begin
+      if (issue_raw[i]) begin
+        issue_trailing = 5'(i);
+      end
+    end
+  end
+
   // X1 REGISTERS
 
   logic        x1_integer;
@@ -88,6 +113,9 @@ module cre_lane (
   logic        x1_contribution_zero;
   logic        x1_contribution_inf;
   logic        x1_contribution_nan;
+  logic [7:0]  x1_exponent_next;
+  logic [7:0]  x1_exponent_prior;
+  logic [8:0]  x1_sticky_limit;  // an operand exponent above this shifts a set bit out of the contribution
 
   always_ff @(posedge lane_clk) begin
     x1_integer <= issue_integer;
@@ -102,19 +130,29 @@ module cre_lane (
     x1_contribution_zero <= issue_exponent_zero;
     x1_contribution_inf <= issue_exponent_ones && issue_raw[22:0] == 23'd0;
     x1_contribution_nan <= issue_exponent_ones && issue_raw[22:0] != 23'd0;
+    x1_exponent_next <= issue_raw[30:23] + 8'd1;
+    x1_exponent_prior <= issue_raw[30:23] - 8'd1;
+    x1_sticky_limit <= {1'b0, issue_raw[30:23]} + {4'd0, issue_trailing} + 9'd2;
   end
 
   // OPERAND SELECT
 
-  logic [31:0] write_value;
-  logic [31:0] previous_value;
-  logic [31:0] operand;
+  // Every operand source is a register, so its exponent is decoded before the select. The decode then costs
+  // no more than the operand mux on the loop.
+  logic [31:0]     write_value;
+  logic [31:0]     previous_value;
+  logic [31:0]     operand;
+  operand_decode_t decode;
 
   always_comb begin
     operand = ({32{x1_source[0]}} & x1_stored)
             | ({32{x1_source[1]}} & result)
             | ({32{x1_source[2]}} & write_value)
             | ({32{x1_source[3]}} & previous_value);
+    decode = ({$bits(operand_decode_t){x1_source[0]}} & decode_operand(x1_stored))
+           | ({$bits(operand_decode_t){x1_source[1]}} & decode_operand(result))
+           | ({$bits(operand_decode_t){x1_source[2]}} & decode_operand(write_value))
+           | ({$bits(operand_decode_t){x1_source[3]}} & decode_operand(previous_value));
   end
 
   // OPERAND CLASSES
@@ -129,47 +167,40 @@ module cre_lane (
   logic        c_sign;
   logic [7:0]  c_exponent;
   logic [23:0] c_mantissa;
+  logic        subtract;
 
   assign a_sign = operand[31];
   assign a_exponent = operand[30:23];
   assign a_mantissa = {1'b1, operand[22:0]};
-  assign a_zero = a_exponent == 8'h00;
-  assign a_inf = a_exponent == 8'hff && operand[22:0] == 23'd0;
-  assign a_nan = a_exponent == 8'hff && operand[22:0] != 23'd0;
+  assign a_zero = decode.zero;
+  assign a_inf = decode.inf;
+  assign a_nan = decode.nan;
   assign a_flushed = (a_zero && !x1_integer) ? {a_sign, 31'd0} : operand;
 
   assign c_sign = x1_contribution[31];
   assign c_exponent = x1_contribution[30:23];
   assign c_mantissa = {1'b1, x1_contribution[22:0]};
+  assign subtract = a_sign ^ c_sign;
 
   // EXPONENT COMPARE
 
   logic [8:0]  a_minus_c;
   logic [7:0]  c_minus_a;
   logic        a_larger;
-  logic [7:0]  c_exponent_next;
-  logic [7:0]  c_exponent_prior;
   logic        exponent_equal;
   logic        a_one_above;
   logic        c_one_above;
-  logic        subtract;
 
-  assign a_minus_c = {1'b0, a_exponent} - {1'b0, c_exponent};
-  assign c_minus_a = c_exponent - a_exponent;
+  assign a_minus_c = decode.a_minus_c;
+  assign c_minus_a = decode.c_minus_a;
   assign a_larger = !a_minus_c[8];
-  assign c_exponent_next = c_exponent + 8'd1;
-  assign c_exponent_prior = c_exponent - 8'd1;
-  assign exponent_equal = a_exponent == c_exponent;
-  assign a_one_above = a_exponent == c_exponent_next;
-  assign c_one_above = a_exponent == c_exponent_prior;
-  assign subtract = a_sign ^ c_sign;
+  assign exponent_equal = decode.equal;
+  assign a_one_above = decode.one_above;
+  assign c_one_above = decode.one_below;
 
   // FAR PATH ALIGN
 
   // Both operands are aligned in parallel and the larger is picked afterwards, to keep the swap off the shift path.
-  // Sticky is the shift passing the trailing zeros of the frame, found without waiting for the shifter.
-  logic [4:0]  a_trailing;
-  logic [4:0]  c_trailing;
   logic [25:0] a_aligned;
   logic [25:0] c_aligned;
   logic        a_sticky;
@@ -180,23 +211,10 @@ module cre_lane (
   logic [25:0] aligned;
   logic        sticky;
 
-  always_comb begin
-    a_trailing = 5'd23;
-    c_trailing = 5'd23;
-    for (int i = 22; i >= 0; i--) begin
-      if (operand[i]) begin
-        a_trailing = 5'(i);
-      end
-      if (x1_contribution[i]) begin
-        c_trailing = 5'(i);
-      end
-    end
-  end
-
   assign c_aligned = (a_minus_c[7:5] != 3'd0) ? 26'd0 : {c_mantissa, 2'b00} >> a_minus_c[4:0];
   assign a_aligned = (c_minus_a[7:5] != 3'd0) ? 26'd0 : {a_mantissa, 2'b00} >> c_minus_a[4:0];
-  assign c_sticky = a_minus_c[7:0] > {3'd0, c_trailing} + 8'd2;
-  assign a_sticky = c_minus_a > {3'd0, a_trailing} + 8'd2;
+  assign c_sticky = {1'b0, a_exponent} > x1_sticky_limit;
+  assign a_sticky = decode.sticky;
 
   assign big_sign = a_larger ? a_sign : c_sign;
   assign big_exponent = a_larger ? a_exponent : c_exponent;
@@ -204,159 +222,125 @@ module cre_lane (
   assign aligned = a_larger ? c_aligned : a_aligned;
   assign sticky = a_larger ? c_sticky : a_sticky;
 
-  // FAR PATH ADD
+  // FAR PATH ADD AND ROUND
 
-  // A subtraction with sticky set takes one unit less and keeps the sticky bit, which rounds exactly as the
-  // full difference would.
-  logic [26:0] far_raw;
-  logic        far_carry;
-  logic        far_low;
-  logic        far_middle;
-
-  assign far_raw = {1'b0, big_mantissa, 2'b00} + {1'b0, aligned ^ {26{subtract}}} + {26'd0, subtract && !sticky};
-  assign far_carry = far_raw[26] && !subtract;
-  assign far_low = !far_raw[25] && subtract;
-  assign far_middle = !far_carry && !far_low;
-
-  // FAR PATH ROUND
-
-  // The three normalizations round at bit 3, 2 or 1 of the raw sum. They share one run of ones from bit 3 up, so
-  // each case increments in parallel and the normalization only selects.
-  logic [26:3] ones_from_3;
-  logic [25:2] run_middle;
-  logic [24:1] run_low;
-  logic        up_carry;
-  logic        up_middle;
-  logic        up_low;
-  logic        wrap_carry;
-  logic        wrap_middle;
-  logic        wrap_low;
-  logic [22:0] fraction_carry;
-  logic [22:0] fraction_middle;
+  // The sum is formed three times with half a unit injected at the round bit of each normalization (one bit
+  // left, none, one bit right), so rounding needs no carry chain after the add. A subtraction with sticky set
+  // takes one unit less and keeps the sticky bit, which rounds exactly as the full difference would.
+  logic [27:0] far_left;
+  logic [27:0] far_right;
+  logic        carry_in;
+  logic [2:0]  far_low_bits;
+  logic [27:0] sum_low;
+  logic [27:0] sum_middle;
+  logic [27:0] sum_carry;
+  logic        tie_low;
+  logic        tie_middle;
+  logic        tie_carry;
   logic [22:0] fraction_low;
-  logic [22:0] far_fraction;
+  logic [22:0] fraction_middle;
+  logic [22:0] fraction_carry;
+
+  assign far_left = {2'b00, big_mantissa, 2'b00};
+  assign far_right = {2'b00, aligned} ^ {28{subtract}};
+  assign carry_in = subtract && !sticky;
+  assign far_low_bits = far_left[2:0] + far_right[2:0] + {2'b00, carry_in};
+
+  assign sum_low = injected_sum(far_left, far_right, carry_in, 0);
+  assign sum_middle = injected_sum(far_left, far_right, carry_in, 1);
+  assign sum_carry = injected_sum(far_left, far_right, carry_in, 2);
+
+  assign tie_low = far_low_bits[0] && !sticky;
+  assign tie_middle = far_low_bits[1:0] == 2'b10 && !sticky;
+  assign tie_carry = far_low_bits[2:0] == 3'b100 && !sticky;
+
+  assign fraction_low = {sum_low[23:2], sum_low[1] && !tie_low};
+  assign fraction_middle = {sum_middle[24:3], sum_middle[2] && !tie_middle};
+  assign fraction_carry = {sum_carry[25:4], sum_carry[3] && !tie_carry};
+
+  // FAR PATH NORMALIZE
+
+  // The normalization is taken from the sum rounded one bit finer, which also catches a rounding that carries
+  // into the next binade.
   logic [7:0]  big_exponent_prior;
   logic [7:0]  big_exponent_next;
   logic [7:0]  big_exponent_after;
-  logic [7:0]  far_exponent;
-  logic        far_overflow;
+  logic        pick_low;
+  logic        pick_middle;
+  logic        pick_carry;
+  logic        middle_overflow;
+  logic        carry_overflow;
+  logic [31:0] word_low;
+  logic [31:0] word_middle;
+  logic [31:0] word_carry;
   logic [31:0] far_result;
-
-  always_comb begin
-    logic run;
-    run = 1'b1;
-    for (int i = 3; i <= 26; i++) begin
-      ones_from_3[i] = run;
-      run = run && far_raw[i];
-    end
-  end
-
-  assign run_middle = {ones_from_3[25:3] & {23{far_raw[2]}}, 1'b1};
-  assign run_low = {run_middle[24:3] & {22{far_raw[1]}}, far_raw[1], 1'b1};
-
-  assign up_carry = far_raw[2] && (far_raw[1] || far_raw[0] || sticky || far_raw[3]);
-  assign up_middle = far_raw[1] && (far_raw[0] || sticky || far_raw[2]);
-  assign up_low = far_raw[0] && (sticky || far_raw[1]);
-
-  assign wrap_carry = up_carry && ones_from_3[26] && far_raw[26];
-  assign wrap_middle = up_middle && run_middle[25] && far_raw[25];
-  assign wrap_low = up_low && run_low[24] && far_raw[24];
-
-  assign fraction_carry = far_raw[25:3] ^ ({23{up_carry}} & ones_from_3[25:3]);
-  assign fraction_middle = far_raw[24:2] ^ ({23{up_middle}} & run_middle[24:2]);
-  assign fraction_low = far_raw[23:1] ^ ({23{up_low}} & run_low[23:1]);
 
   assign big_exponent_prior = big_exponent - 8'd1;
   assign big_exponent_next = big_exponent + 8'd1;
   assign big_exponent_after = big_exponent + 8'd2;
 
-  always_comb begin
-    if (far_carry) begin
-      far_fraction = fraction_carry;
-      far_exponent = wrap_carry ? big_exponent_after : big_exponent_next;
-    end else if (far_low) begin
-      far_fraction = fraction_low;
-      far_exponent = wrap_low ? big_exponent : big_exponent_prior;
-    end else begin
-      far_fraction = fraction_middle;
-      far_exponent = wrap_middle ? big_exponent_next : big_exponent;
-    end
-  end
+  assign pick_low = subtract && !sum_low[25];
+  assign pick_middle = subtract ? sum_low[25] : !sum_middle[26];
+  assign pick_carry = !subtract && sum_middle[26];
 
-  assign far_overflow = (far_carry && big_exponent == 8'd254)
-                      || (far_carry && wrap_carry && big_exponent == 8'd253)
-                      || (far_middle && wrap_middle && big_exponent == 8'd254);
-  assign far_result = far_overflow ? {big_sign, 8'hff, 23'd0} : {big_sign, far_exponent, far_fraction};
+  assign middle_overflow = big_exponent == 8'd254 && sum_middle[26];
+  assign carry_overflow = big_exponent == 8'd254 || (big_exponent == 8'd253 && sum_carry[27]);
+
+  assign word_low = {big_sign, big_exponent_prior, fraction_low};
+  assign word_middle = middle_overflow ? {big_sign, 8'hff, 23'd0}
+                     : {big_sign, sum_middle[26] ? big_exponent_next : big_exponent, fraction_middle};
+  assign word_carry = carry_overflow ? {big_sign, 8'hff, 23'd0}
+                    : {big_sign, sum_carry[27] ? big_exponent_after : big_exponent_next, fraction_carry};
+
+  assign far_result = ({32{pick_low}} & word_low)
+                    | ({32{pick_middle}} & word_middle)
+                    | ({32{pick_carry}} & word_carry);
 
   // CLOSE PATH
 
-  // Differences on this path are exact, so a result below 2^-126 is flushed without rounding first. The count of
-  // leading zeros is taken, and the shift made, on both differences while the borrow settles.
-  logic [24:0] a_frame;
-  logic [24:0] c_frame;
-  logic [25:0] a_minus_c_frame;
-  logic [24:0] c_minus_a_frame;
-  logic        close_a_wins;
-  logic [24:0] close_magnitude;
-  logic        close_sign;
-  logic [7:0]  close_top;
-  logic [4:0]  a_first_zeros;
-  logic [4:0]  c_first_zeros;
-  logic [4:0]  close_zeros;
-  logic [22:0] a_shifted_fraction;
-  logic [22:0] c_shifted_fraction;
-  logic [22:0] close_fraction;
-  logic [8:0]  close_exponent;
+  // Differences on this path are exact, so a result below 2^-126 is flushed without rounding. Each exponent
+  // case and both orders of the equal case are normalized in parallel, and the case is picked at the end.
+  logic [24:0] equal_a_minus_c;
+  logic [24:0] equal_c_minus_a;
+  logic [24:0] a_above_difference;
+  logic [24:0] c_above_difference;
+  logic [7:0]  a_top_less;
+  logic        pick_equal_a;
+  logic        pick_equal_c;
+  logic        pick_a_above;
+  logic        pick_c_above;
   logic        close_wanted;
   logic [31:0] close_result;
 
-  assign a_frame = c_one_above ? {1'b0, a_mantissa} : {a_mantissa, 1'b0};
-  assign c_frame = a_one_above ? {1'b0, c_mantissa} : {c_mantissa, 1'b0};
-  assign a_minus_c_frame = {1'b0, a_frame} - {1'b0, c_frame};
-  assign c_minus_a_frame = c_frame - a_frame;
-  assign close_a_wins = !a_minus_c_frame[25];
-  assign close_magnitude = close_a_wins ? a_minus_c_frame[24:0] : c_minus_a_frame;
-  assign close_sign = close_a_wins ? a_sign : c_sign;
-  assign close_top = c_one_above ? c_exponent : a_exponent;
+  assign equal_a_minus_c = {1'b0, a_mantissa} - {1'b0, c_mantissa};
+  assign equal_c_minus_a = {1'b0, c_mantissa} - {1'b0, a_mantissa};
+  assign a_above_difference = {a_mantissa, 1'b0} - {1'b0, c_mantissa};
+  assign c_above_difference = {c_mantissa, 1'b0} - {1'b0, a_mantissa};
+  assign a_top_less = decode.top_less;
 
-  always_comb begin
-    a_first_zeros = 5'd24;
-    c_first_zeros = 5'd24;
-    for (int i = 0; i < 24; i++) begin
-      if (a_minus_c_frame[i]) begin
-        a_first_zeros = 5'(23 - i);
-      end
-      if (c_minus_a_frame[i]) begin
-        c_first_zeros = 5'(23 - i);
-      end
-    end
-  end
+  assign pick_equal_a = subtract && exponent_equal && !equal_a_minus_c[24];
+  assign pick_equal_c = subtract && exponent_equal && equal_a_minus_c[24];
+  assign pick_a_above = subtract && a_one_above && !a_above_difference[24];
+  assign pick_c_above = subtract && c_one_above && !c_above_difference[24];
+  assign close_wanted = pick_equal_a || pick_equal_c || pick_a_above || pick_c_above;
 
-  assign close_zeros = close_a_wins ? a_first_zeros : c_first_zeros;
-  assign a_shifted_fraction = a_minus_c_frame[22:0] << a_first_zeros;
-  assign c_shifted_fraction = c_minus_a_frame[22:0] << c_first_zeros;
-  assign close_fraction = close_a_wins ? a_shifted_fraction : c_shifted_fraction;
-  assign close_exponent = {1'b0, close_top} - 9'd1 - {4'd0, close_zeros};
-  assign close_wanted = subtract && (exponent_equal || a_one_above || c_one_above) && !close_magnitude[24];
+  assign close_result = ({32{pick_equal_a}} & close_word(a_sign, a_top_less, {equal_a_minus_c[22:0], 1'b0}))
+                      | ({32{pick_equal_c}} & close_word(c_sign, a_top_less, {equal_c_minus_a[22:0], 1'b0}))
+                      | ({32{pick_a_above}} & close_word(a_sign, a_top_less, a_above_difference[23:0]))
+                      | ({32{pick_c_above}} & close_word(c_sign, x1_exponent_prior, c_above_difference[23:0]));
 
-  always_comb begin
-    if (close_magnitude == 25'd0) begin
-      close_result = 32'd0;
-    end else if (close_exponent[8] || close_exponent == 9'd0) begin
-      close_result = {close_sign, 31'd0};
-    end else begin
-      close_result = {close_sign, close_exponent[7:0], close_fraction};
-    end
-  end
+  // Difference bits no path reads
+  logic unused_sum;
+  assign unused_sum = ^{sum_low[27:26], sum_low[24], sum_low[0], sum_middle[27], sum_middle[25], sum_middle[1:0],
+                        sum_carry[26], sum_carry[2:0], equal_a_minus_c[23], equal_c_minus_a[24:23]};
 
   // FLOATING SUM
 
-  // Special operands are settled early, and the late adder result enters at the last select.
+  // Special operands
   logic        c_zero;
   logic        sum_nan;
   logic        sum_special;
   logic [31:0] special_sum;
-  logic [31:0] float_sum;
 
   assign c_zero = x1_contribution_zero;
   assign sum_nan = a_nan || x1_contribution_nan || (a_inf && x1_contribution_inf && subtract);
@@ -375,16 +359,6 @@ module cre_lane (
       special_sum = x1_contribution;
     end else begin
       special_sum = operand;
-    end
-  end
-
-  always_comb begin
-    if (sum_special) begin
-      float_sum = special_sum;
-    end else if (close_wanted) begin
-      float_sum = close_result;
-    end else begin
-      float_sum = far_result;
     end
   end
 
@@ -408,23 +382,118 @@ module cre_lane (
 
   // X2 RESULT AND HISTORY
 
+  logic        pick_float_sum;
+  logic        pick_special;
+  logic        pick_close;
+  logic        pick_far;
+  logic        pick_integer_sum;
+  logic        pick_nan;
+  logic        pick_chosen;
   logic [31:0] combined;
 
-  always_comb begin
-    if (x1_sum) begin
-      combined = x1_integer ? integer_sum : float_sum;
-    end else if (!x1_integer && (a_nan || x1_contribution_nan)) begin
-      combined = CANONICAL_NAN;
-    end else begin
-      combined = chosen;
-    end
-  end
+  // The float sum cases join the other results in one flat select, with the late adder words entering last.
+  assign pick_float_sum = x1_sum && !x1_integer;
+  assign pick_special = pick_float_sum && sum_special;
+  assign pick_close = pick_float_sum && !sum_special && close_wanted;
+  assign pick_far = pick_float_sum && !sum_special && !close_wanted;
+  assign pick_integer_sum = x1_sum && x1_integer;
+  assign pick_nan = !x1_sum && !x1_integer && (a_nan || x1_contribution_nan);
+  assign pick_chosen = !x1_sum && !pick_nan;
+
+  assign combined = ({32{pick_special}} & special_sum)
+                  | ({32{pick_integer_sum}} & integer_sum)
+                  | ({32{pick_nan}} & CANONICAL_NAN)
+                  | ({32{pick_chosen}} & chosen)
+                  | ({32{pick_close}} & close_result)
+                  | ({32{pick_far}} & far_result);
 
   always_ff @(posedge lane_clk) begin
     result <= combined;
     write_value <= result;
     previous_value <= write_value;
   end
+
+  // ARITHMETIC HELPERS
+
+  function automatic operand_decode_t decode_operand(input logic [31:0] word);
+    operand_decode_t info;
+    logic [4:0] trailing;
+    trailing = 5'd23;
+    for (int i = 22; i >= 0; i--) begin
+      if (word[i]) begin
+        trailing = 5'(i);
+      end
+    end
+    info.a_minus_c = {1'b0, word[30:23]} - {1'b0, x1_contribution[30:23]};
+    info.c_minus_a = x1_contribution[30:23] - word[30:23];
+    info.equal = word[30:23] == x1_contribution[30:23];
+    info.one_above = word[30:23] == x1_exponent_next;
+    info.one_below = word[30:23] == x1_exponent_prior;
+    info.zero = word[30:23] == 8'h00;
+    info.inf = word[30:23] == 8'hff && word[22:0] == 23'd0;
+    info.nan = word[30:23] == 8'hff && word[22:0] != 23'd0;
+    info.top_less = word[30:23] - 8'd1;
+    info.sticky = info.c_minus_a > {3'd0, trailing} + 8'd2;
+    return info;
+  endfunction
+
+  // Adds half a unit at bit round of the pair, then the carry in. The half unit is folded in by a carry-save
+  // row, and the carry in rides on an extra low bit, so each sum stays one adder deep.
+  function automatic logic [27:0] injected_sum(input logic [27:0] left, input logic [27:0] right,
+                                               input logic carry, input int round);
+    logic [27:0] half;
+    logic [27:0] partial;
+    logic [26:0] carries;
+    logic [27:0] total;
+    logic        unused_low;
+    half = 28'd1 << round;
+    partial = left ^ right ^ half;
+    carries = (left[26:0] & right[26:0]) | (left[26:0] & half[26:0]) | (right[26:0] & half[26:0]);
+    {total, unused_low} = {partial, 1'b1} + {carries, 1'b0, carry};
+    return total;
+  endfunction
+
+  // Tree count of leading zeros from bit 23, 24 for a zero value. The high count bits settle first.
+  function automatic logic [4:0] leading_zeros(input logic [23:0] value);
+    logic [31:0] empty;
+    logic [31:0][4:0] count;
+    logic [31:0] padded;
+    padded = {value, 8'h80};
+    for (int i = 0; i < 32; i++) begin
+      empty[i] = !padded[i];
+      count[i] = 5'd0;
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (16 >> level); i++) begin
+        count[i] = empty[2 * i + 1] ? count[2 * i] | 5'(1 << level) : count[2 * i + 1];
+        empty[i] = empty[2 * i + 1] && empty[2 * i];
+      end
+    end
+    return count[0];
+  endfunction
+
+  // Normalizes an exact difference whose leading one is at or below bit 23. The shift takes the high count
+  // bits first because the tree count delivers them first.
+  function automatic logic [31:0] close_word(input logic sign, input logic [7:0] top_less,
+                                             input logic [23:0] magnitude);
+    logic [4:0]  zeros;
+    logic [23:0] shifted;
+    logic [8:0]  exponent;
+    zeros = leading_zeros(magnitude);
+    shifted = magnitude;
+    for (int k = 4; k >= 0; k--) begin
+      if (zeros[k]) begin
+        shifted = shifted << (1 << k);
+      end
+    end
+    exponent = {1'b0, top_less} - {4'd0, zeros};
+    if (magnitude == 24'd0) begin
+      return 32'd0;
+    end else if (exponent[8] || exponent == 9'd0) begin
+      return {sign, 31'd0};
+    end
+    return {sign, exponent[7:0], shifted[22:0]};
+  endfunction
 
   // BF16 ROUNDING
 
