@@ -540,6 +540,17 @@ def hazards():
         if tag > 16:
             case.coll(31, RD, partner, tag=tag - 1, length=1 + (tag - 1) % 8)
     case.drain()
+
+    # Completing own-host contributions behind forwarded packets, with credits plentiful. The release of such
+    # a contribution must not hold the merge while its own forward copy still blocks its later beats.
+    for length in (3, 4, 2, 8):
+        for tag in range(12):
+            case.coll(31, RD, partner, tag=100 + tag, length=length)
+        case.drain()
+        for tag in range(12):
+            case.coll(32, BT_UP, 0x0700 + tag, combine=0, length=1 + tag % 5)
+            case.coll(31, RD, host, tag=100 + tag, length=length)
+        case.drain()
     case.idle(30)
     case.end(result_bound=9)
     return case

@@ -681,8 +681,8 @@ module cancan_cre_tb;
         last_progress = cycle;
       end
       if (!finished && cycle - last_progress > STALL_LIMIT) begin
-        $display("watchdog: no progress for %0d cycles at record %0d (type %02h), credits %0d, heads %0d %0d %0d",
-                 STALL_LIMIT, cursor + 2, kind_of(cursor), credit, head[0], head[1], head[2]);
+        $display("watchdog: no progress for %0d cycles at record %0d (type %02h), %0d ingress credits, %0d egress credits at the block",
+                 STALL_LIMIT, cursor + 2, kind_of(cursor), credit, granted_history[(cycle - 3) & 7] - received);
         show_heads();
         conclude("watchdog expired");
       end
