@@ -417,7 +417,8 @@ module cancan_cre_tb;
     due_tail++;
 
     if (in_packet) begin
-      if (eg_sop || !head_available(packet_stream) || !beat_matches(stream_pos[packet_stream][head[packet_stream]], 1'b0)) begin
+      if (eg_sop || !head_available(packet_stream)
+          || !beat_matches(stream_pos[packet_stream][head[packet_stream]], 1'b0)) begin
         fail($sformatf("egress beat does not continue the %s packet", stream_name(packet_stream)));
         show_heads();
         in_packet = 1'b0;
@@ -681,8 +682,10 @@ module cancan_cre_tb;
         last_progress = cycle;
       end
       if (!finished && cycle - last_progress > STALL_LIMIT) begin
-        $display("watchdog: no progress for %0d cycles at record %0d (type %02h), %0d ingress credits, %0d egress credits at the block",
-                 STALL_LIMIT, cursor + 2, kind_of(cursor), credit, granted_history[(cycle - 3) & 7] - received);
+        $display("watchdog: no progress for %0d cycles at record %0d (type %02h)", STALL_LIMIT, cursor + 2,
+                 kind_of(cursor));
+        $display("  %0d ingress credits at the sender, %0d egress credits at the block", credit,
+                 granted_history[(cycle - 3) & 7] - received);
         show_heads();
         conclude("watchdog expired");
       end
