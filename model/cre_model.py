@@ -108,12 +108,16 @@ def fp32_add(a, b):
         return CANONICAL_NAN
     a = fp32_flush(a)
     b = fp32_flush(b)
+
+    # Infinities
     if fp32_is_inf(a) and fp32_is_inf(b):
         return a if a == b else CANONICAL_NAN
     if fp32_is_inf(a):
         return a
     if fp32_is_inf(b):
         return b
+
+    # Zeros keep -0 only when both are -0, and an exact cancellation is +0
     a_zero = a & 0x7FFFFFFF == 0
     b_zero = b & 0x7FFFFFFF == 0
     if a_zero and b_zero:
