@@ -109,6 +109,7 @@ module cancan_cre (
   logic [1:0]   sts_code;
   logic         rel_reserve;
   logic [3:0]   rel_reserve_beats;
+  logic         rel_hold;
 
   cre_classifier u_classifier (
     .clk               (clk),
@@ -158,7 +159,8 @@ module cancan_cre (
     .sts_request       (sts_request),
     .sts_code          (sts_code),
     .rel_reserve       (rel_reserve),
-    .rel_reserve_beats (rel_reserve_beats)
+    .rel_reserve_beats (rel_reserve_beats),
+    .rel_hold          (rel_hold)
   );
 
   // COMMUNICATOR TABLE

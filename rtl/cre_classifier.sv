@@ -57,7 +57,8 @@ module cre_classifier (
 
   // release reservation
   output logic         rel_reserve,
-  output logic [3:0]   rel_reserve_beats
+  output logic [3:0]   rel_reserve_beats,
+  output logic         rel_hold         // result of a forwarded contribution still depends on RW
 );
 
   localparam logic [1:0] KIND_COLL = 2'd1;
@@ -261,5 +262,9 @@ module cre_classifier (
 
   assign rel_reserve = cc_leave & needs_reserve;
   assign rel_reserve_beats = {1'b0, cc_hdr[62:60]} + 4'd1;
+
+  // The later result beats of a contribution that is also forwarded wait for
+  // room at RW, so the merge must not start its release packet early.
+  assign rel_hold = cc_valid & packet_forward & packet_reduce & cc_complete;
 
 endmodule

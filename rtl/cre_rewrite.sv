@@ -57,21 +57,23 @@ module cre_rewrite (
 
   // RW BUFFER
 
-  // Two entries let forward beats keep flowing while the merge sends a
-  // release packet.
-  logic         entry_sop  [2];
-  logic         entry_eop  [2];
-  logic [63:0]  entry_hdr  [2];
-  logic [255:0] entry_data [2];
-  logic         write_pointer;
-  logic         read_pointer;
-  logic [1:0]   fill;
+  // Four entries let forward beats keep flowing while the merge sends a
+  // release packet of up to eight beats.
+  localparam int DEPTH = 4;
+
+  logic         entry_sop  [DEPTH];
+  logic         entry_eop  [DEPTH];
+  logic [63:0]  entry_hdr  [DEPTH];
+  logic [255:0] entry_data [DEPTH];
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [2:0]   fill;
   logic         taken;
 
-  assign ready = fill != 2'd2;
+  assign ready = fill != 3'(DEPTH);
   assign taken = fwd_valid & fwd_ready;
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clk;
     logic         sop;
     logic         eop;
@@ -80,7 +82,7 @@ module cre_rewrite (
 
     cre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load && write_pointer == 1'(i)),
+      .enable      (load && write_pointer == 2'(i)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -102,17 +104,17 @@ module cre_rewrite (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      fill <= 2'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      fill <= 3'd0;
     end else begin
-      write_pointer <= write_pointer ^ load;
-      read_pointer <= read_pointer ^ taken;
-      fill <= fill + {1'b0, load} - {1'b0, taken};
+      write_pointer <= write_pointer + {1'b0, load};
+      read_pointer <= read_pointer + {1'b0, taken};
+      fill <= fill + {2'b0, load} - {2'b0, taken};
     end
   end
 
-  assign fwd_valid = fill != 2'd0;
+  assign fwd_valid = fill != 3'd0;
   assign fwd_sop = entry_sop[read_pointer];
   assign fwd_eop = entry_eop[read_pointer];
   assign fwd_hdr = entry_hdr[read_pointer];
