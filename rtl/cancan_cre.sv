@@ -80,6 +80,8 @@ module cancan_cre (
   logic         lk_valid;
   logic         lk_sop;
   logic [63:0]  lk_hdr;
+  logic [255:0] lk_data;
+  logic         write_due;
   logic [2:0]   lk_beat;
   logic         lk_candidate;
   logic         lk_to_cc;
@@ -124,6 +126,7 @@ module cancan_cre (
     .take              (take),
     .next_config       (next_config),
     .entry_valid       (entry_valid),
+    .write_due         (write_due),
     .table_error       (table_error),
     .slot_hit          (slot_hit),
     .slot_mismatch     (slot_mismatch),
@@ -131,6 +134,7 @@ module cancan_cre (
     .lk_valid          (lk_valid),
     .lk_sop            (lk_sop),
     .lk_hdr            (lk_hdr),
+    .lk_data           (lk_data),
     .lk_beat           (lk_beat),
     .lk_candidate      (lk_candidate),
     .lk_to_cc          (lk_to_cc),
@@ -180,8 +184,11 @@ module cancan_cre (
     .next_hdr    (next_hdr),
     .next_data   (next_data),
     .lk_valid    (lk_valid),
+    .lk_to_cc    (lk_to_cc),
     .lk_ctx      (lk_hdr[52:45]),
+    .lk_data     (lk_data),
     .entry_valid (entry_valid),
+    .write_due   (write_due),
     .peers_low   (peers_low),
     .peers_high  (peers_high),
     .meta        (meta)

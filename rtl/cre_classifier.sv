@@ -16,6 +16,7 @@ module cre_classifier (
 
   // LK stage
   input  logic         entry_valid,     // valid bit of the LK beat's ctx
+  input  logic         write_due,       // the LK beat writes the table as it leaves
   input  logic         table_error,     // RD or RH step or partner check failed
   input  logic         slot_hit,
   input  logic         slot_mismatch,
@@ -23,6 +24,7 @@ module cre_classifier (
   output logic         lk_valid,
   output logic         lk_sop,
   output logic [63:0]  lk_hdr,
+  output logic [255:0] lk_data,
   output logic [2:0]   lk_beat,
   output logic         lk_candidate,    // header asks for a reduction here
   output logic         lk_to_cc,
@@ -115,14 +117,13 @@ module cre_classifier (
   assign route_load = cc_valid & route_pending & rw_ready;
   assign rw_load = (cc_leave & packet_forward) | route_load;
   assign lk_to_cc = lk_valid & (~cc_valid | cc_leave);
-  assign take = next_valid & (~lk_valid | lk_to_cc);
+  assign take = next_valid & (~lk_valid | (lk_to_cc & ~write_due));
   assign header_to_cc = lk_to_cc & lk_sop;
 
   // LK REGISTERS
 
   logic         lk_clk;
   logic         lk_eop;
-  logic [255:0] lk_data;
   logic         lk_processed;
   logic         lk_collective;
   logic         lk_config;

@@ -10,8 +10,11 @@ module cre_comm_table (
   input  logic [63:0]  next_hdr,
   input  logic [255:0] next_data,
   input  logic         lk_valid,
+  input  logic         lk_to_cc,
   input  logic [7:0]   lk_ctx,
+  input  logic [255:0] lk_data,
   output logic         entry_valid,
+  output logic         write_due,       // the LK beat writes the table as it leaves
   output logic [127:0] peers_low,
   output logic [127:0] peers_high,
   output logic [63:0]  meta
@@ -23,16 +26,15 @@ module cre_comm_table (
 
   logic [7:0] next_ctx;
   logic [1:0] next_op;
+  logic       next_write;
 
   assign next_ctx = next_hdr[52:45];
   assign next_op = next_hdr[35:34];
+  assign next_write = next_config & next_op == OP_WRITE & next_hdr[62:60] == 3'd1;
 
   // VALID FLAGS
 
   logic [255:0] valid;
-  logic         next_entry_valid;
-
-  assign next_entry_valid = valid[next_ctx];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -46,47 +48,56 @@ module cre_comm_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      entry_valid <= next_entry_valid;
-    end
+  // LK FLAGS
+
+  // A WRITE stores beat 0 in the peer macros and beat 1 in the meta macro at
+  // the edge where the beat leaves LK. No beat enters LK at that edge, so the
+  // macro port is free, and the meta word is derived from registered data.
+  logic        lk_write_peers;
+  logic        lk_write_meta;
+  logic [15:0] write_mask;
+  logic        lk_clk;
+
+  cre_clock_gate u_lk_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (lk_clk)
+  );
+
+  always_ff @(posedge lk_clk) begin
+    entry_valid <= valid[next_ctx];
+    lk_write_peers <= next_write & next_sop;
+    lk_write_meta <= next_write & next_eop & ~next_sop;
+    write_mask <= peer_mask(next_data[31:16], next_data[15:0]);
   end
 
-  // WRITE CONTROL
+  assign write_due = lk_valid & (lk_write_peers | lk_write_meta) & ~entry_valid;
 
-  logic table_write;
-  logic write_peers;
-  logic write_meta;
-
-  assign table_write = take & next_config & next_op == OP_WRITE & next_hdr[62:60] == 3'd1 & ~next_entry_valid;
-  assign write_peers = table_write & next_sop;
-  assign write_meta = table_write & next_eop & ~next_sop;
+  // Bit k is set when rank XOR 2^k is at most size - 1.
+  function automatic logic [15:0] peer_mask(input logic [15:0] rank, input logic [15:0] last_rank);
+    for (int k = 0; k < 16; k++) begin
+      peer_mask[k] = (rank ^ (16'd1 << k)) <= last_rank;
+    end
+  endfunction
 
   // META WORD
 
-  // Beat 1 of a WRITE carries size - 1 and the rank. The peer mask, the step
-  // count, the lowest set bit of the rank and the child count are stored with
-  // them so that a lookup does no magnitude compare or population count.
+  // The lowest set bit of the rank and the child count are stored with the
+  // mask and step count, so that a lookup does no population count.
   logic [15:0] last_rank;
   logic [15:0] rank;
-  logic [15:0] mask;
   logic [4:0]  steps;
   logic [3:0]  lowest;
-  logic [15:0] below_lowest;            // bit k: rank bits k down to 0 are clear
   logic        rank_zero;
+  logic [15:0] below_lowest;            // bit k: rank bits k down to 0 are clear
   logic [15:0] children;
   logic [4:0]  child_count;
   logic [63:0] meta_word;
 
-  assign last_rank = next_data[15:0];
-  assign rank = next_data[31:16];
+  assign last_rank = lk_data[15:0];
+  assign rank = lk_data[31:16];
   assign rank_zero = rank == 16'd0;
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      mask[k] = (rank ^ (16'd1 << k)) <= last_rank;
-    end
-  end
 
   always_comb begin
     steps = 5'd0;
@@ -115,7 +126,7 @@ module cre_comm_table (
     end
   end
 
-  assign children = mask & below_lowest;
+  assign children = write_mask & below_lowest;
 
   always_comb begin
     child_count = 5'd0;
@@ -126,16 +137,20 @@ module cre_comm_table (
 
   // The rank flag is stored inverted so that an all-zero word reads as rank 0
   // of a communicator of one.
-  assign meta_word = {1'b0, child_count, ~rank_zero, lowest, steps, mask, rank, last_rank};
+  assign meta_word = {1'b0, child_count, ~rank_zero, lowest, steps, write_mask, rank, last_rank};
 
   // MACROS
 
   logic       table_clk;
   logic [7:0] address;
+  logic       write_peers;
+  logic       write_meta;
 
   // A held LK beat presents its own ctx again, because the macro output is
   // only defined after a clocked read.
   assign address = take ? next_ctx : lk_ctx;
+  assign write_peers = lk_to_cc & write_due & lk_write_peers;
+  assign write_meta = lk_to_cc & write_due & lk_write_meta;
 
   cre_clock_gate u_clock_gate (
     .clk         (clk),
@@ -149,7 +164,7 @@ module cre_comm_table (
     .select     (1'b1),
     .write      (write_peers),
     .address    (address),
-    .write_word (next_data[127:0]),
+    .write_word (lk_data[127:0]),
     .read_word  (peers_low)
   );
 
@@ -158,7 +173,7 @@ module cre_comm_table (
     .select     (1'b1),
     .write      (write_peers),
     .address    (address),
-    .write_word (next_data[255:128]),
+    .write_word (lk_data[255:128]),
     .read_word  (peers_high)
   );
 
