@@ -294,7 +294,16 @@ module cre_slot_table (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic pipe_clk;
+
+  cre_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (lane_active),
+    .test_enable (test_enable),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     x1_row <= cc_row;
     x1_release <= cc_complete;
     x1_sop <= cc_sop;
