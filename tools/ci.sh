@@ -1,0 +1,56 @@
+#!/bin/bash
+# Runs the checks that every landing must pass; prints one line per step and a count.
+set -u
+cd "$(dirname "$0")/.."
+
+results=()
+record() {
+  if [ "$2" -eq 0 ]; then
+    results+=("pass  $1")
+  else
+    results+=("FAIL  $1 (exit $2)")
+  fi
+}
+
+mkdir -p build/ci
+RESULTS=build/flow/results/asap7/cancan_cre/base
+
+# FUNCTION AND FLOW SIDE BY SIDE
+signoff run signoff/cancan_cre.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function \
+  > build/ci/function.log 2>&1 &
+function_job=$!
+make place-ci > build/ci/flow.log 2>&1
+record "flow through global placement" $?
+wait $function_job
+record "signoff lock, design, bench, coverage, mutants" $?
+tail -n 25 build/ci/function.log
+tail -n 5 build/ci/flow.log
+
+# CONSTRAINTS ON THE PLACED DATABASE
+signoff run signoff/cancan_cre.toml --early $RESULTS/3_3_place_gp.odb --out build/signoff/ci-early > build/ci/early.log 2>&1
+record "signoff early on the placed database" $?
+tail -n 15 build/ci/early.log
+
+# FLOORPLAN AND SCAN TARGETS
+STAT=build/flow/reports/asap7/cancan_cre/base/synth_stat.txt
+openroad -python -exit tools/check_floorplan.py --db $RESULTS/3_3_place_gp.odb --synth-stat $STAT \
+  > build/ci/floorplan.log 2>&1
+record "floorplan and scan targets" $?
+tail -n 3 build/ci/floorplan.log
+
+# The same check must fail on a database with a flipped macro, a pin on the wrong edge and a plain flop.
+openroad -python -exit tests/cases/break_floorplan.py $RESULTS/3_3_place_gp.odb build/ci/broken.odb > build/ci/break.log 2>&1
+record "broken database written" $?
+openroad -python -exit tools/check_floorplan.py --db build/ci/broken.odb --synth-stat $STAT \
+  > build/ci/floorplan_broken.log 2>&1
+status=$?
+grep -c "^FAIL" build/ci/floorplan_broken.log
+[ $status -ne 0 ] && grep -q "T0 pins face west" build/ci/floorplan_broken.log \
+  && grep -q "FAIL  every pin on its planned edge" build/ci/floorplan_broken.log \
+  && grep -q "FAIL  every flop but the reset synchronizer is a scan flop" build/ci/floorplan_broken.log
+record "floorplan check fails on the broken database" $?
+
+printf '%s\n' "${results[@]}"
+failed=$(printf '%s\n' "${results[@]}" | grep -c '^FAIL')
+echo "$(( ${#results[@]} - failed )) passed, $failed failed"
+[ "$failed" -eq 0 ]
