@@ -22,35 +22,41 @@ module cre_ccu (
   // META FIELDS
 
   logic [15:0] mask;
+  logic [15:0] doubling_ok;
+  logic [15:0] halving_ok;
   logic [4:0]  steps;
   logic [3:0]  lowest;
   logic        meta_rank_zero;
-  logic [4:0]  child_count;
+  logic [4:0]  tree_expected;
 
-  assign mask = meta[47:32];
+  assign mask = meta[15:0];
+  assign doubling_ok = meta[31:16];
+  assign halving_ok = meta[47:32];
   assign steps = meta[52:48];
   assign lowest = meta[56:53];
   assign meta_rank_zero = ~meta[57];
-  assign child_count = meta[62:58];
+  assign tree_expected = meta[62:58] ^ 5'd1;
 
   // PARTNER AND CHECKS
 
-  logic [1:0]  alg;
-  logic [3:0]  step;
-  logic        exchange;
-  logic [4:0]  halving_index;
-  logic [3:0]  partner;
-  logic [3:0]  peer_index;
+  logic [1:0]   alg;
+  logic [3:0]   step;
+  logic         exchange;
+  logic [4:0]   halving_index;
+  logic [3:0]   partner;
+  logic [3:0]   peer_index;
   logic [255:0] table_peers;
+  logic [31:0]  step_ok;
 
   assign alg = lk_hdr[35:34];
   assign step = lk_hdr[44:41];
   assign exchange = alg[1];
+  assign step_ok = {halving_ok, doubling_ok};
+  assign table_error = exchange & ~step_ok[{alg[0], step}];
+  assign expected = alg == ALG_BT_UP ? tree_expected : 5'd2;
+
   assign halving_index = steps - 5'd1 - {1'b0, step};
   assign partner = alg == ALG_RD ? step : halving_index[3:0];
-  assign table_error = exchange & ({1'b0, step} >= steps | ~mask[partner]);
-  assign expected = alg == ALG_BT_UP ? child_count + 5'd1 : 5'd2;
-
   assign peer_index = exchange ? partner : lowest;
   assign table_peers = {peers_high, peers_low};
 

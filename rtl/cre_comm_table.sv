@@ -83,8 +83,10 @@ module cre_comm_table (
 
   // META WORD
 
-  // The lowest set bit of the rank and the child count are stored with the
-  // mask and step count, so that a lookup does no population count.
+  // The meta word holds what a lookup needs ready to use: the peer mask, the
+  // step count, the lowest set bit of the rank, the tree's expected count and,
+  // per step, whether RD and RH have a partner. A lookup then does no
+  // subtraction or population count.
   logic [15:0] last_rank;
   logic [15:0] rank;
   logic [4:0]  steps;
@@ -92,7 +94,9 @@ module cre_comm_table (
   logic        rank_zero;
   logic [15:0] below_lowest;            // bit k: rank bits k down to 0 are clear
   logic [15:0] children;
-  logic [4:0]  child_count;
+  logic [4:0]  tree_expected;
+  logic [15:0] doubling_ok;
+  logic [15:0] halving_ok;
   logic [63:0] meta_word;
 
   assign last_rank = lk_data[15:0];
@@ -129,15 +133,23 @@ module cre_comm_table (
   assign children = write_mask & below_lowest;
 
   always_comb begin
-    child_count = 5'd0;
+    tree_expected = 5'd1;
     for (int k = 0; k < 16; k++) begin
-      child_count = child_count + {4'd0, children[k]};
+      tree_expected = tree_expected + {4'd0, children[k]};
     end
   end
 
-  // The rank flag is stored inverted so that an all-zero word reads as rank 0
-  // of a communicator of one.
-  assign meta_word = {1'b0, child_count, ~rank_zero, lowest, steps, write_mask, rank, last_rank};
+  // RD step s talks to peer s and RH step s to peer steps - 1 - s.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      doubling_ok[s] = 5'(s) < steps && write_mask[s];
+      halving_ok[s] = 5'(s) < steps && write_mask[4'(steps - 5'(s + 1))];
+    end
+  end
+
+  // The rank flag and bit 0 of the expected count are stored inverted, so that
+  // an all-zero word reads as rank 0 of a communicator of one.
+  assign meta_word = {1'b0, tree_expected ^ 5'd1, ~rank_zero, lowest, steps, halving_ok, doubling_ok, write_mask};
 
   // MACROS
 
