@@ -1,0 +1,80 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+WORK := $(CURDIR)/build/flow
+STAMPS := $(WORK)/stamps
+REPORTS := $(WORK)/reports/asap7/cancan_cre/base
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=8
+
+.PHONY: synth floorplan place place-ci cts route final
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# STAGE INPUTS
+# A stage is redone when the content of its inputs or of its sections of flow/config.mk changes.
+SECTIONS_synth := DESIGN SYNTHESIS MACROS
+INPUTS_synth = $(sort $(wildcard rtl/*.sv)) constraints/flow.sdc constraints/clock.sdc constraints/ports.sdc
+SECTIONS_floorplan := CORNERS FLOORPLAN
+INPUTS_floorplan = flow/floorplan_size.py flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/corridor.tcl
+SECTIONS_place := PLACEMENT
+INPUTS_place = flow/soften_blockages.tcl flow/place_repair.tcl flow/place_report.tcl flow/place_pictures.tcl \
+	constraints/func.sdc
+SECTIONS_cts := CTS
+INPUTS_cts = flow/post_cts.tcl
+SECTIONS_final := FINISH
+INPUTS_final = flow/final_rc.tcl
+
+.PHONY: FORCE
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(DONT_USE)'; \
+	  awk -v sections='$(SECTIONS_$*)' 'BEGIN {split(sections, names, " "); for (i in names) wanted[names[i]] = 1} \
+	    /^# [A-Z]+$$/ {keep = ($$2 in wanted)} keep' flow/config.mk; \
+	  sha256sum $(INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+# SLVT is left to timing repair: synthesis with it gave 26% SLVT cells, over the 25% limit.
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE) *_ASAP7_75t_SL' do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# FLOORPLAN
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sum
+	$(PYTHON) flow/floorplan_size.py --stat $(REPORTS)/synth_stat.txt --macro-dir $(FLOW_HOME)/platforms/asap7 \
+	  --out $(WORK)/floorplan.mk
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+	touch $@
+
+# PLACEMENT
+$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_pictures.tcl RUN_LOG_NAME_STEM=3_place_pictures \
+	  OPENROAD_CMD='openroad -gui -exit -threads 8'
+	touch $@
+
+# Through global placement only, for CI.
+place-ci: $(STAMPS)/floorplan.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# CLOCK TREE, ROUTING, FINISH
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/cts.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sum
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
+	touch $@

@@ -1,0 +1,60 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = cancan_cre
+export DESIGN_NICKNAME = cancan_cre
+REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(REPO)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(REPO)/constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+# The stock full-adder map (FAx1, HAxp5) gives slow carry chains at this clock, so adders come from Yosys's own map.
+export ADDER_MAP_FILE =
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+-include $(WORK_HOME)/floorplan.mk
+# The ECO corridor spans the west half of the core from its south edge up to this height (um).
+export ECO_CORRIDOR_HEIGHT = 25
+export POST_FLOORPLAN_TCL = $(REPO)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(REPO)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(REPO)/flow/macros.tcl
+export PDN_TCL = $(REPO)/flow/pdn.tcl
+export POST_PDN_TCL = $(REPO)/flow/corridor.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/soften_blockages.tcl
+export POST_DETAIL_PLACE_TCL = $(REPO)/flow/place_repair.tcl
+
+# CTS
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(REPO)/flow/post_cts.tcl
+export CANCAN_FLOW_SDC = $(REPO)/constraints/flow.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(REPO)/flow/final_rc.tcl

@@ -1,0 +1,59 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set left [$die xMin]
+set bottom [$die yMin]
+set right [expr {([$core xMin] + [$core xMax]) / 2}]
+set top [expr {[$core yMin] + round($::env(ECO_CORRIDOR_HEIGHT) * $dbu)}]
+
+# PLACEMENT AT HALF DENSITY
+set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+$blockage setMaxDensity 50
+
+# HELD TRACKS ON M4 AND M6
+# The change order moves the 545 pt_out pins to the west half of the south edge. The band from the south edge
+# is made just tall enough that its M4 and M6 tracks clear of the supply straps number 600.
+set free {}
+foreach layer_name {M4 M6} {
+  set layer [$tech findLayer $layer_name]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] eq $layer && [$wire xMin] < $right && [$wire xMax] > $left} {
+          lappend straps [list [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+  }
+  set clearance [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set grid [$block findTrackGrid $layer]
+  foreach y [$grid getGridY] {
+    if {$y < $bottom || $y > [$core yMax]} {
+      continue
+    }
+    set blocked 0
+    foreach strap $straps {
+      lassign $strap low high
+      if {$y > $low - $clearance && $y < $high + $clearance} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      lappend free $y
+    }
+  }
+}
+set free [lsort -integer $free]
+set band_top [expr {[lindex $free 599] + 1}]
+foreach layer_name {M4 M6} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] $left $bottom $right $band_top
+}
+puts [format "ECO corridor: placement at 50%% below y %.2f um, M4 and M6 held below y %.2f um (600 tracks)" \
+  [expr {$top / double($dbu)}] [expr {$band_top / double($dbu)}]]
