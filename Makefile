@@ -9,7 +9,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=8
 
-.PHONY: synth floorplan place place-ci cts route final
+.PHONY: synth floorplan place place-ci cts route final ci
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
@@ -65,6 +65,9 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.sum
 # Through global placement only, for CI.
 place-ci: $(STAMPS)/floorplan.done
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci:
+	bash tools/ci.sh
 
 # CLOCK TREE, ROUTING, FINISH
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
