@@ -279,6 +279,8 @@ module cancan_cre (
     .reset            (reset),
     .test_enable      (scan_en),
     .node             (node),
+    .take             (take),
+    .next_hdr         (next_hdr),
     .lk_hdr           (lk_hdr),
     .lk_sop           (lk_sop),
     .lk_beat          (lk_beat),

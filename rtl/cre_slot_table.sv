@@ -6,6 +6,8 @@ module cre_slot_table (
   input  logic [15:0]  node,
 
   // LK lookup
+  input  logic         take,
+  input  logic [63:0]  next_hdr,
   input  logic [63:0]  lk_hdr,
   input  logic         lk_sop,
   input  logic [2:0]   lk_beat,
@@ -72,8 +74,47 @@ module cre_slot_table (
   assign lk_step = lk_hdr[44:41];
   assign lk_attributes = {lk_hdr[40:37], lk_hdr[62:60]};
 
+  logic [7:0] next_ctx;
+  logic [6:0] next_tag;
+  logic [3:0] next_step;
+  logic [6:0] next_attributes;
+
+  assign next_ctx = next_hdr[52:45];
+  assign next_tag = next_hdr[59:53];
+  assign next_step = next_hdr[44:41];
+  assign next_attributes = {next_hdr[40:37], next_hdr[62:60]};
+
+  // EARLY COMPARE
+
+  // The key of a beat is compared with every entry as the beat moves into LK,
+  // which keeps the comparators off the path from the match to the bank
+  // addresses. The entry written at that same edge is compared with the key
+  // of the header that wrote it instead.
+  logic       compare_clk;
+  logic       fresh_write;
+  logic       same_ctx;
+  logic       same_ctx_tag;
+  logic       same_key;
+  logic       same_attributes;
+
+  cre_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    fresh_write <= slot_update;
+    same_ctx <= next_ctx == lk_ctx;
+    same_ctx_tag <= next_ctx == lk_ctx && next_tag == lk_tag;
+    same_key <= next_ctx == lk_ctx && next_tag == lk_tag && next_step == lk_step;
+    same_attributes <= next_attributes == lk_attributes;
+  end
+
   // SLOT ENTRIES
 
+  logic [5:0]       current_slot;
   logic [SLOTS-1:0] live;
   logic [SLOTS-1:0] hit;
   logic [SLOTS-1:0] attributes_differ;
@@ -90,6 +131,11 @@ module cre_slot_table (
     logic [3:0] step;
     logic [6:0] attributes;
     logic [4:0] remaining;
+    logic       ctx_equal;
+    logic       ctx_tag_equal;
+    logic       key_equal;
+    logic       attributes_equal;
+    logic       written;
 
     cre_clock_gate u_gate (
       .clk         (clk),
@@ -108,9 +154,18 @@ module cre_slot_table (
 
     assign entry_remaining[i] = remaining;
 
-    assign hit[i] = live[i] && ctx == lk_ctx && tag == lk_tag && step == lk_step;
-    assign attributes_differ[i] = attributes != lk_attributes;
-    assign released[i] = live[i] && ctx == lk_ctx && (!slot_release_tag || tag == lk_tag);
+    always_ff @(posedge compare_clk) begin
+      ctx_equal <= ctx == next_ctx;
+      ctx_tag_equal <= ctx == next_ctx && tag == next_tag;
+      key_equal <= ctx == next_ctx && tag == next_tag && step == next_step;
+      attributes_equal <= attributes == next_attributes;
+    end
+
+    assign written = fresh_write && current_slot == 6'(i);
+    assign hit[i] = live[i] && (written ? same_key : key_equal);
+    assign attributes_differ[i] = !(written ? same_attributes : attributes_equal);
+    assign released[i] = live[i] && (written ? same_ctx : ctx_equal)
+                      && (!slot_release_tag || (written ? same_ctx_tag : ctx_tag_equal));
   end
 
   // MATCH AND ALLOCATION
@@ -172,7 +227,6 @@ module cre_slot_table (
 
   // CURRENT CONTRIBUTION
 
-  logic [5:0] current_slot;
   logic       current_first;
   logic       current_bf16;
   logic [1:0] current_dtype;
