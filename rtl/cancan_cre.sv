@@ -83,6 +83,7 @@ module cancan_cre (
   logic [255:0] lk_data;
   logic         write_due;
   logic [2:0]   lk_beat;
+  logic [31:0]  lk_step_select;
   logic         lk_candidate;
   logic         lk_to_cc;
   logic         header_to_cc;
@@ -136,6 +137,7 @@ module cancan_cre (
     .lk_hdr            (lk_hdr),
     .lk_data           (lk_data),
     .lk_beat           (lk_beat),
+    .lk_step_select    (lk_step_select),
     .lk_candidate      (lk_candidate),
     .lk_to_cc          (lk_to_cc),
     .header_to_cc      (header_to_cc),
@@ -203,19 +205,20 @@ module cancan_cre (
   logic [255:0] peers;
 
   cre_ccu u_ccu (
-    .clk         (clk),
-    .test_enable (scan_en),
-    .load        (header_to_cc),
-    .lk_hdr      (lk_hdr),
-    .peers_low   (peers_low),
-    .peers_high  (peers_high),
-    .meta        (meta),
-    .table_error (table_error),
-    .expected    (expected),
-    .peer        (peer),
-    .children    (children),
-    .rank_zero   (rank_zero),
-    .peers       (peers)
+    .clk            (clk),
+    .test_enable    (scan_en),
+    .load           (header_to_cc),
+    .lk_hdr         (lk_hdr),
+    .lk_step_select (lk_step_select),
+    .peers_low      (peers_low),
+    .peers_high     (peers_high),
+    .meta           (meta),
+    .table_error    (table_error),
+    .expected       (expected),
+    .peer           (peer),
+    .children       (children),
+    .rank_zero      (rank_zero),
+    .peers          (peers)
   );
 
   // REWRITE

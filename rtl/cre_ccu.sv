@@ -4,6 +4,7 @@ module cre_ccu (
   input  logic         test_enable,
   input  logic         load,            // a header moves into CC
   input  logic [63:0]  lk_hdr,
+  input  logic [31:0]  lk_step_select,
   input  logic [127:0] peers_low,
   input  logic [127:0] peers_high,
   input  logic [63:0]  meta,
@@ -52,7 +53,9 @@ module cre_ccu (
   assign step = lk_hdr[44:41];
   assign exchange = alg[1];
   assign step_ok = {halving_ok, doubling_ok};
-  assign table_error = exchange & ~step_ok[{alg[0], step}];
+  // The step is decoded as the header enters LK, so the macro word meets a
+  // ready one-hot select here.
+  assign table_error = exchange & ~|(step_ok & lk_step_select);
   assign expected = alg == ALG_BT_UP ? tree_expected : 5'd2;
 
   assign halving_index = steps - 5'd1 - {1'b0, step};

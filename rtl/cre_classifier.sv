@@ -26,6 +26,7 @@ module cre_classifier (
   output logic [63:0]  lk_hdr,
   output logic [255:0] lk_data,
   output logic [2:0]   lk_beat,
+  output logic [31:0]  lk_step_select,  // one-hot of the RH flag and step, for the partner check
   output logic         lk_candidate,    // header asks for a reduction here
   output logic         lk_to_cc,
   output logic         header_to_cc,    // a header moves into CC
@@ -145,6 +146,7 @@ module cre_classifier (
     lk_collective <= next_collective;
     lk_config <= next_config;
     lk_header_error <= next_header_error;
+    lk_step_select <= 32'd1 << {next_hdr[34], next_hdr[44:41]};
   end
 
   always_ff @(posedge clk) begin
