@@ -92,7 +92,7 @@ module cre_comm_table (
   logic [4:0]  steps;
   logic [3:0]  lowest;
   logic        rank_zero;
-  logic [15:0] below_lowest;            // bit k: rank bits k down to 0 are clear
+  logic [15:0] below_lowest;            // rank bits k down to 0 all clear
   logic [15:0] children;
   logic [4:0]  tree_expected;
   logic [15:0] doubling_ok;

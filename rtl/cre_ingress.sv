@@ -139,8 +139,8 @@ module cre_ingress (
 
   // CREDIT RETURN
 
-  // The buffer depth is returned after reset one pulse a cycle; a beat taken
-  // meanwhile uses that cycle's pulse and the initial credit waits.
+  // The buffer depth is returned after reset at one pulse a cycle. A beat
+  // taken meanwhile uses that cycle's pulse, and the initial credit waits.
   logic [3:0] initial_credits;
 
   always_ff @(posedge clk) begin
