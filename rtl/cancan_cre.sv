@@ -385,6 +385,7 @@ module cancan_cre (
     .rel_data          (rel_data),
     .rel_reserve       (rel_reserve),
     .rel_reserve_beats (rel_reserve_beats),
+    .rel_hold          (rel_hold),
     .rel_room          (rel_room),
     .sts_valid         (sts_valid),
     .sts_hdr           (sts_hdr),

@@ -16,6 +16,7 @@ module cre_egress (
   input  logic [255:0] rel_data,
   input  logic         rel_reserve,
   input  logic [3:0]   rel_reserve_beats,
+  input  logic         rel_hold,
   output logic [4:0]   rel_room,
   input  logic         sts_valid,
   input  logic [63:0]  sts_hdr,
@@ -55,44 +56,47 @@ module cre_egress (
 
   // RELEASE FIFO
 
-  logic [321:0] release_entry [8];
-  logic [2:0]   release_write;
-  logic [2:0]   release_read;
-  logic [3:0]   release_count;
-  logic [3:0]   reserved;
-  logic [3:0]   release_count_next;
-  logic [3:0]   reserved_next;
+  logic [321:0] release_entry [16];
+  logic [3:0]   release_write;
+  logic [3:0]   release_read;
+  logic [4:0]   release_count;
+  logic [4:0]   reserved;
+  logic [4:0]   release_count_next;
+  logic [4:0]   reserved_next;
   logic [321:0] release_head;
   logic         release_ready;
   logic         take_release;
+  logic [4:0]   release_packets;  // whole release packets in the FIFO
+  logic         in_packet;
 
-  assign release_ready = release_count != 4'd0;
-  assign release_count_next = release_count + {3'd0, rel_valid} - {3'd0, take_release};
-  assign reserved_next = reserved + (rel_reserve ? rel_reserve_beats : 4'd0) - {3'd0, rel_valid};
+  // A release whose later beats depend on the forward path starts only once it is complete
+  assign release_ready = release_count != 5'd0 && (in_packet || release_packets != 5'd0 || !rel_hold);
+  assign release_count_next = release_count + {4'd0, rel_valid} - {4'd0, take_release};
+  assign reserved_next = reserved + (rel_reserve ? {1'b0, rel_reserve_beats} : 5'd0) - {4'd0, rel_valid};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      release_write <= 3'd0;
-      release_read <= 3'd0;
-      release_count <= 4'd0;
-      reserved <= 4'd0;
-      rel_room <= 5'd8;
+      release_write <= 4'd0;
+      release_read <= 4'd0;
+      release_count <= 5'd0;
+      reserved <= 5'd0;
+      rel_room <= 5'd16;
     end else begin
-      release_write <= release_write + {2'd0, rel_valid};
-      release_read <= release_read + {2'd0, take_release};
+      release_write <= release_write + {3'd0, rel_valid};
+      release_read <= release_read + {3'd0, take_release};
       release_count <= release_count_next;
       reserved <= reserved_next;
-      rel_room <= 5'd8 - {1'b0, release_count_next} - {1'b0, reserved_next};
+      rel_room <= 5'd16 - release_count_next - reserved_next;
     end
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_release
+  for (genvar i = 0; i < 16; i++) begin : g_release
     logic         entry_clk;
     logic [321:0] entry;
 
     cre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rel_valid && release_write == 3'(i)),
+      .enable      (rel_valid && release_write == 4'(i)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -120,6 +124,14 @@ module cre_egress (
   assign sts_ready = !reset && status_count != 3'd4;
   assign status_push = sts_valid && sts_ready;
   assign status_ready = status_count != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_packets <= 5'd0;
+    end else begin
+      release_packets <= release_packets + {4'd0, rel_valid & rel_eop} - {4'd0, take_release & release_head[320]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -157,7 +169,6 @@ module cre_egress (
 
   // A source keeps the merge from its first beat to its last. Between packets the turn rotates, and the forward
   // grant is decided from registered state alone so that fwd_ready does not wait for fwd_valid.
-  logic       in_packet;
   logic [1:0] locked;
   logic [1:0] turn;
   logic       merge_free;
