@@ -18,4 +18,5 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 save_image -area $area -width 600 $::env(REPORTS_DIR)/3_place_cells.png
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
 save_image -area $area -width 600 $::env(REPORTS_DIR)/3_place_congestion.png

@@ -8,6 +8,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source constraints/func.sdc
 estimate_parasitics -placement
 
+# CONGESTION FROM A GLOBAL ROUTE OF THE PLACED CELLS
+# It runs ahead of the reports because the router's own summary goes missing from the log after a redirection.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+
 set report $::env(REPORTS_DIR)/3_place_signoff_func.rpt
 set block [ord::get_db_block]
 
@@ -77,7 +82,3 @@ report_checks -scenes slow -path_delay max -from $results -to $results -group_pa
 # HOLD, IDEAL CLOCKS
 report_worst_slack -min >> $report
 report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $report
-
-# CONGESTION FROM A GLOBAL ROUTE OF THE PLACED CELLS
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
