@@ -1,6 +1,6 @@
 read_db $::env(RESULTS_DIR)/3_place.odb
 
-# The GUI keeps the router's own report out of the log, so place_report.tcl prints the overflow.
+# CONGESTION
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
 

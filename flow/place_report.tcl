@@ -9,9 +9,9 @@ source constraints/func.sdc
 estimate_parasitics -placement
 
 # CONGESTION FROM A GLOBAL ROUTE OF THE PLACED CELLS
-# It runs ahead of the reports because the router's own summary goes missing from the log after a redirection.
+# Only -verbose prints the router's overflow table.
 source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
 
 set report $::env(REPORTS_DIR)/3_place_signoff_func.rpt
 set block [ord::get_db_block]

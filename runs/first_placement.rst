@@ -77,22 +77,30 @@ extracted parasitics arrive unless the select is replicated or the lane is restr
 Congestion
 ----------
 
-A global route of the placed cells (``flow/place_report.tcl``) reports no overflow::
+A global route of the placed cells with the functional constraints loaded (``flow/place_report.tcl``) reports no
+overflow::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M2              868502        320609           36.92%             0 /  0 /  0
-    M3             1181480        530265           44.88%             0 /  0 /  0
-    M4              849570        194144           22.85%             0 /  0 /  0
-    M5              940070        247606           26.34%             0 /  0 /  0
-    M6              631842        132575           20.98%             0 /  0 /  0
-    M7              776996         26275            3.38%             0 /  0 /  0
-    Total          5248460       1451474           27.66%             0 /  0 /  0
+    M2              868502        332941           38.34%             0 /  0 /  0
+    M3             1181480        546971           46.30%             0 /  0 /  0
+    M4              849570        181790           21.40%             0 /  0 /  0
+    M5              940070        235772           25.08%             0 /  0 /  0
+    M6              631842        131419           20.80%             0 /  0 /  0
+    M7              776996         23220            2.99%             0 /  0 /  0
+    Total          5248460       1452113           27.67%             0 /  0 /  0
 
 .. image:: first_placement_congestion.png
 
 The hottest areas are the rows between the accumulator banks, where the lanes reach their macro columns, and the
 control band west of the first column. The macros and the corridor show full because their M1 to M4 (macros) and
 M4 and M6 (corridor) resources are blocked. The placer's own estimate ended at a weighted congestion of 1.50.
+
+Constraints
+-----------
+
+``signoff run --early`` on the placed database passed lock, placement (taps), exceptions, constrained and sdc in both
+modes, with 33,706 timed endpoints and 8 covered by the four exceptions. It notes that rst_n is timed by its
+``set_max_delay`` alone.
 
 Run time
 --------
