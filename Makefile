@@ -25,7 +25,7 @@ SECTIONS_floorplan := CORNERS FLOORPLAN
 INPUTS_floorplan = flow/floorplan_size.py flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/corridor.tcl
 SECTIONS_place := PLACEMENT
-INPUTS_place = flow/soften_blockages.tcl flow/place_repair.tcl flow/place_report.tcl flow/place_pictures.tcl \
+INPUTS_place = flow/scan_stitch.tcl flow/soften_blockages.tcl flow/place_repair.tcl flow/place_report.tcl flow/place_pictures.tcl \
 	constraints/func.sdc
 SECTIONS_cts := CTS
 INPUTS_cts = flow/post_cts.tcl

@@ -46,6 +46,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Flops have places only after the timing-driven global placement, since all pins are placed beforehand.
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/soften_blockages.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/place_repair.tcl
 
