@@ -63,9 +63,13 @@ clock gates (ICGx1), reset synchronizer ``cre_clock_gate``, ``cre_reset_sync``  
 total at ``LANES`` = 8                                                             about 49,000
 ======================================= ========================================== ===============
 
-``LANES`` is 8 as planned and is the main size lever. Setting it to 4 after the
-first synthesis would save 11,200 cells, but see Open points. Every other size
-is fixed.
+``LANES`` stays 8. The first synthesis gave 90,441 cells (run record First
+placement), far above the plan, mostly in the lanes (about 6,700 each once the
+X2 loop was rebuilt for speed) and in the egress and ingress buffers. Four lanes
+would not bring the block near 50,000 cells, and they cannot meet the throughput
+targets: at 4 lanes an FP32 beat takes two cycles in the lanes, so ingress beats
+per cycle and FP32 elements per lane and cycle cannot both reach 0.98. Every
+other size is fixed.
 
 ASAP7 has no enable flop, so the stored arrays (ingress buffer, release FIFO,
 status FIFO and slot table) load through one clock gate per entry instead of a
@@ -155,13 +159,18 @@ Macro Type                Contents of word ``ctx``
 ===== =================== =====================================================
 T0    ``fakeram_256x128`` peer IDs 0 to 7
 T1    ``fakeram_256x128`` peer IDs 8 to 15
-M     ``fakeram_256x64``  size minus 1, rank, 16-bit peer mask, 5-bit ``steps``
+M     ``fakeram_256x64``  peer mask, RD and RH partner flags per step, ``steps``
 ===== =================== =====================================================
 
 Peer k is the endpoint of rank ``rank XOR 2^k``, as in the communicator table of
 "A Novel Approach to Supporting Communicators for In-Switch Processing of MPI
-Collectives" (sections 3.1 and 4.2). A WRITE computes the mask and ``steps``
-when it stores the entry, so the lookup does no magnitude compare. Lookups and
+Collectives" (sections 3.1 and 4.2). A WRITE computes from ``size - 1`` and
+the rank everything that a lookup needs (the mask, ``steps``, the lowest set bit
+of the rank, a rank-zero flag, the tree's expected count and, for each step,
+whether RD and RH have a partner) and stores it in M, so the lookup does no
+subtraction, population count or magnitude compare. Size and rank themselves
+are not kept. A WRITE writes the macros at the edge its beats leave LK, with no
+other beat taken at that edge, so a WRITE packet costs two idle cycles. Lookups and
 configuration writes come from one ordered stream and use the macros in LK, so
 they never meet in one cycle.
 
@@ -234,17 +243,21 @@ A hold at MG, for lack of egress credit or while another stream owns the merge,
 reaches back through RW and CC to IN, and the ingress buffer absorbs it.
 
 The merge moves whole packets and takes the forward, release and status streams
-in turn. The release FIFO holds 8 beats, one result of the largest size (8 FP32
-beats), and the status FIFO holds 4 one-beat packets. These rules keep the merge
-free of deadlock (DR-3):
+in turn. The release FIFO holds 16 beats, two results of the largest size (8
+FP32 beats), the status FIFO holds 4 one-beat packets, and RW holds up to 4
+forward beats. These rules keep the merge free of deadlock (DR-3):
 
 - A contribution that completes its slot leaves CC only when ``len`` + 1
   release entries are free and unreserved. It reserves them there, and WB fills
   them.
 - A packet that will produce a status packet leaves CC only with one status
   entry reserved.
-- The merge starts a status packet when it is in the FIFO, and a release
-  packet once the last beat of its contribution has left CC. From then on the
+- The merge starts a status packet when it is in the FIFO. It starts a release
+  packet when its first beat is in the FIFO, except while an own host's RD or RH
+  contribution that is also forwarded and completes its slot is in CC. Such a
+  result waits until all its beats are in the FIFO, because its later beats
+  leave CC only behind its own forwarded copy, which the merge could not take
+  while it owned the release packet. From the start of a release packet the
   lanes deliver each result beat within four edges without a hold.
 - The merge starts a forward packet at its header, because the reservations
   ensure that nothing behind CC can hold its remaining beats.
@@ -463,9 +476,7 @@ Open points
   slot adds a stage and a combining pass at release. That gives at least 10
   cycles, so it is not a complete fallback, and the loop slack must be proved at
   trial placement (DR-1).
-- The 8-beat release FIFO keeps the full rate while at most every other
-  contribution longer than 4 beats completes its slot, which covers RD, RH and
-  BT_UP with children. An unbroken stream of completing contributions of 5 to
-  8 beats (BT_UP at a leaf rank) needs twice their length in entries, so it
-  is held at CC for part of each packet. A 16-beat FIFO would remove this at
-  about 2,500 more cells (planned).
+- The first build had an 8-beat release FIFO. An unbroken stream of
+  completing contributions of 5 to 8 beats then held CC for part of each
+  packet, and the sustained run measured 0.973 beats per cycle. The FIFO now
+  has 16 beats, which costs about 2,600 flops, and the same run measures 1.000.
