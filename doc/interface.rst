@@ -296,7 +296,8 @@ first beat (FP32, INT32 and BF16)
 ====================================================== ========= ===========
 
 The block accepts one ingress beat and makes one table lookup per cycle,
-except that a BF16 contribution beat takes two cycles in the lanes. A stream of
+except that a BF16 contribution beat takes two cycles in the lanes and a WRITE
+packet costs two idle cycles. A stream of
 FP32 contributions is reduced at 8 elements per cycle.
 
 Where requests meet
