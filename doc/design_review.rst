@@ -121,3 +121,35 @@ at risk.
 
 Faults found in later reviews are added below the table under the next free
 ID.
+
+Faults found by the bench
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - An own host's 8-beat RD contribution is forwarded and completes its
+       slot. The merge starts its release packet after four result beats. The
+       later beats wait in CC behind the contribution's forwarded copy, which
+       the merge cannot take while it owns the release packet, and the block
+       stops with 16 egress credits in hand.
+     - high
+     - While such a contribution is in CC, the merge starts a release packet
+       only when the whole packet is in the release FIFO. Every other release
+       still starts at its first beat.
+     - ``+test=hazards`` and both ``+test=random`` runs
+   * - DR-13
+     - A stream of completing 8-beat contributions waits at CC until the
+       8-beat release FIFO has drained completely, and the sustained run
+       measured 0.973 ingress beats per cycle against 0.98.
+     - medium
+     - The release FIFO holds 16 beats. The sustained run now measures
+       1.000.
+     - ``+test=workload``
