@@ -81,3 +81,32 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done
 $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sum
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
 	touch $@
+
+# OWN CHECKS
+RESULTS := $(WORK)/results/asap7/cancan_cre/base
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,L R SL,$(NLDM)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeregfile_128x64.lib
+
+.PHONY: checks reset-sim vt-mix clock-report scan-sim floorplan-check
+checks: reset-sim vt-mix clock-report scan-sim floorplan-check
+
+reset-sim:
+	$(PYTHON) tools/reset_sim.py
+
+vt-mix: $(STAMPS)/final.done
+	openroad -python -exit tools/check_vt.py $(RESULTS)/6_final.odb
+
+floorplan-check: $(STAMPS)/final.done
+	openroad -python -exit tools/check_floorplan.py --db $(RESULTS)/6_final.odb --synth-stat $(REPORTS)/synth_stat.txt
+
+clock-report: $(STAMPS)/final.done
+	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=SS \
+	  CLOCK_LIBS='$(call corner_libs,SS)' openroad -exit -no_init -threads 4 tools/clock_report.tcl
+	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=FF \
+	  CLOCK_LIBS='$(call corner_libs,FF)' openroad -exit -no_init -threads 4 tools/clock_report.tcl
+
+scan-sim: $(STAMPS)/final.done
+	$(PYTHON) tools/scan_shift.py $(RESULTS)/6_final.v --work build/scan
