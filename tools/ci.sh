@@ -50,6 +50,21 @@ grep -c "^FAIL" build/ci/floorplan_broken.log
   && grep -q "FAIL  every flop but the reset synchronizer is a scan flop" build/ci/floorplan_broken.log
 record "floorplan check fails on the broken database" $?
 
+# RESET AND VT MIX
+python3 tools/reset_sim.py --work build/ci/reset_sim > build/ci/reset_sim.log 2>&1
+record "four-state reset simulation" $?
+tail -n 1 build/ci/reset_sim.log
+python3 tests/cases/break_reset.py rtl build/ci/rtl_reset_removed > /dev/null 2>&1 \
+  && ! python3 tools/reset_sim.py --rtl build/ci/rtl_reset_removed --work build/ci/reset_sim_broken \
+  > build/ci/reset_sim_broken.log 2>&1
+record "reset simulation fails with a reset removed" $?
+
+python3 tools/check_vt.py $RESULTS/1_2_yosys.v > build/ci/vt.log 2>&1
+record "Vt mix of the synthesized netlist" $?
+python3 tests/cases/break_vt.py $RESULTS/1_2_yosys.v build/ci/slvt.v > /dev/null 2>&1 \
+  && ! python3 tools/check_vt.py build/ci/slvt.v > build/ci/vt_broken.log 2>&1
+record "Vt mix check fails on a netlist a third SLVT" $?
+
 printf '%s\n' "${results[@]}"
 failed=$(printf '%s\n' "${results[@]}" | grep -c '^FAIL')
 echo "$(( ${#results[@]} - failed )) passed, $failed failed"
