@@ -429,7 +429,7 @@ def collectives():
                 case.coll(ctx, alg, second, redop=redop, dtype=dtype, step=step, tag=51, length=1 + step % 2)
     case.drain()
 
-    # Rounding carries out of an all-ones significand
+    # Rounding carries out of an all-ones significand, the last row into the top finite binade
     carries = [
         (FP32, [0x3FFFFFFF, 0x4B7FFFFF, 0x7F7FFFFF, 0xBFFFFFFF, 0x00FFFFFF, 0x3F7FFFFF, 0xCB7FFFFF, 0x3FFFFFFE],
                [0x33800000, 0x3F000000, 0x73000000, 0xB3800000, 0x00000001, 0x33000000, 0xBF000000, 0x33800000]),
@@ -437,6 +437,8 @@ def collectives():
                [0x3FFFFFFE, 0x7F7FFFFE, 0xBFFFFFFE, 0x3FFFFFFE, 0x00FFFFFE, 0x3F7FFFFE, 0x3FFFFFFF, 0x407FFFFF]),
         (BF16, [0x3FFF, 0x7F7F, 0xBFFF, 0x3F7F, 0x407F, 0x3FFF, 0x0080, 0xC07F] * 2,
                [0x3B80, 0x7300, 0xBB80, 0x3B00, 0x3C00, 0x3B00, 0x8080, 0xBC00] * 2),
+        (FP32, [0x7EFFFFFF, 0x7EFFFFFF, 0x7EFFFFFF, 0xFEFFFFFF, 0x7EFFFFFE, 0x7E800001, 0x7EFFFFFF, 0xFEFFFFFF],
+               [0x7EFFFFFE, 0x7EFFFFFF, 0x72800000, 0xFEFFFFFD, 0x7EFFFFFF, 0x7EFFFFFF, 0x73000000, 0xF2800000]),
     ]
     partner = case.partner(21, RD, 0)
     for tag, (dtype, first, second) in enumerate(carries):
@@ -551,6 +553,50 @@ def hazards():
             case.coll(32, BT_UP, 0x0700 + tag, combine=0, length=1 + tag % 5)
             case.coll(31, RD, host, tag=100 + tag, length=length)
         case.drain()
+    case.coll(31, RD, partner, tag=39, length=8)
+    case.drain()
+
+    # Each key's next packet follows right behind the one that took its slot, which is when the slot entry
+    # is still being written. No slot is live here, so the lowest-free rule gives the slot numbers below.
+    assert not case.model.slots
+    case.communicator(34, 4, 0)
+    first, second = case.children(34)
+    kinds = [(FP32, SUM), (INT32, MAX), (FP32, MIN), (INT32, SUM), (FP32, MAX), (INT32, MIN)]
+
+    def contribute(source, tag):
+        dtype, redop = kinds[tag % len(kinds)]
+        case.coll(34, BT_UP, source, redop=redop, dtype=dtype, tag=tag, length=1,
+                  beats=payload(case.rng, dtype, 1, corners=0.2))
+
+    # Slot n taken by tag n and hit at once
+    for tag in range(64):
+        contribute(first, tag)
+        contribute(second, tag)
+    for tag in range(64):
+        contribute(host, tag)
+    case.drain()
+
+    # Slot 2n taken by tag 64 + n while it still holds tag 2n, which the next packet carries
+    for index in range(32):
+        contribute(first, 64 + index)
+        contribute(first, 2 * index)
+    for index in range(32):
+        for source in (second, host):
+            contribute(source, 64 + index)
+            contribute(source, 2 * index)
+    case.drain()
+
+    # ABORT right behind the packet that took slot 36 and above
+    for tag in range(36):
+        contribute(first, tag)
+    for tag in range(96, 124):
+        contribute(first, tag)
+        case.cfg(ABORT, 34, tag=tag)
+        contribute(first, tag)
+    for tag in [*range(36), *range(96, 124)]:
+        contribute(second, tag)
+        contribute(host, tag)
+    case.drain()
     case.idle(30)
     case.end(result_bound=9)
     return case
