@@ -162,7 +162,9 @@ ABORT     Releases every live slot of (``ctx``, ``tag``), of any ``step``, and
 ========= ========================================================================
 
 VALIDATE, FREE and ABORT accept any length and ignore their beats. All valid
-bits are clear after reset. Table words are not cleared by reset.
+bits are clear after reset. Table words are not cleared by reset, and an entry
+whose WRITE was cut by a reset between its beats holds undefined words until
+it is written again.
 
 Collective packets
 ------------------
@@ -277,14 +279,19 @@ Reset
 the third rising edge of ``clk`` after ``rst_n`` rises. A reset discards every
 packet and partial sum in flight, clears the valid bits, frees every slot and
 zeroes both credit counters. During reset ``in_credit`` and ``eg_valid`` are
-low, and ``in_valid`` and ``eg_credit`` are ignored. The 8 ``in_credit`` pulses
+low, and ``in_valid`` and ``eg_credit`` are ignored. The ingress sender's
+credit counter and the crossbar's input port for this group must be reset
+together with the block, because the block returns its whole buffer depth
+after every reset and forgets the crossbar's outstanding credits. A packet cut
+by the reset on either link is incomplete and is not finished afterwards. The 8 ``in_credit`` pulses
 start in the first cycle after reset ends, so the first ingress beat can arrive
 one cycle after the first pulse. The pass-through stages are not reset.
 
 Latency and throughput
 ----------------------
 
-With no contention on either link:
+With the measured packet alone in the block and credits in hand on both
+links:
 
 ====================================================== ========= ===========
 Measure                                                 Cycles    Bound
