@@ -6,8 +6,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from cre_model import (  # noqa: E402
-    ABORT, BF16, BT_DOWN, BT_UP, CFG, COLL, DATA, FP32, FREE, INT32, MAX, MIN, RD, RH, STATUS, SUM, VALIDATE,
-    WRITE, CreModel, bf16_round, fp32_add, fp32_max, fp32_min, get_field, join_words, make_header,
+    ABORT, BF16, BT_DOWN, BT_UP, CFG, COLL, DATA, FP32, FREE, INT32, MAX, MIN, OK, RD, RH, STATUS, SUM,
+    VALIDATE, WRITE, CreModel, bf16_round, fp32_add, fp32_max, fp32_min, get_field, join_words, make_header,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -32,6 +32,7 @@ EOP = 0x02
 FP32_BEAT = 0x04
 HEADER_LATENCY = 0x08
 RESULT_LATENCY = 0x10
+NOTE_LATENCY = 0x20
 THROUGHPUT_FIGURES = 0x01
 LOOKUP_FIGURE = 0x02
 LATENCY_FIGURES = 0x01
@@ -84,8 +85,8 @@ class Case:
     def idle(self, cycles):
         self.record(IDLE, aux=cycles)
 
-    def withhold(self, cycles):
-        self.record(WITHHOLD, aux=cycles)
+    def withhold(self, cycles, pace=0):
+        self.record(WITHHOLD, flags=pace, aux=cycles)
 
     def measure_start(self):
         self.record(MEASURE_START)
@@ -97,11 +98,13 @@ class Case:
         self.record(END, flags=flags, aux=result_bound)
 
     # INGRESS
-    def beats_in(self, header, beats, count=None):
+    def beats_in(self, header, beats, count=None, gaps=None):
         fp32 = (get_field(header, "kind") == COLL and get_field(header, "combine")
                 and get_field(header, "dtype") == FP32 and get_field(header, "dst") == self.node_id)
         count = len(beats) if count is None else count
         for i in range(count):
+            if gaps and gaps.get(i):
+                self.idle(gaps[i])
             flags = (SOP if i == 0 else 0) | (EOP if i == len(beats) - 1 else 0) | (FP32_BEAT if fp32 else 0)
 
             # Later beats carry a scrambled header, which the block must ignore
@@ -112,12 +115,21 @@ class Case:
         assert self.packets < MAX_PACKETS
         return index
 
-    def send(self, header, beats, measure_header=False, measure_result=False):
+    def send(self, header, beats, measure_header=False, measure_result=False, note=False, gaps=None):
         assert len(beats) == get_field(header, "len") + 1
-        index = self.beats_in(header, beats)
+        index = self.beats_in(header, beats, gaps=gaps)
         outputs = self.model.process(header, beats)
+        self.expect(index, outputs, measure_header, measure_result, note)
+        return outputs
+
+    def send_partial(self, header, beats, count, answer=None):
+        index = self.beats_in(header, beats, count)
+        if answer is not None:
+            self.expect(index, self.model.status(header, answer))
+
+    def expect(self, index, outputs, measure_header=False, measure_result=False, note=False):
         for stream, packet in outputs:
-            flags = 0
+            flags = NOTE_LATENCY if note else 0
             if measure_header and stream == "forward":
                 flags |= HEADER_LATENCY
             if measure_result and stream == "release":
@@ -125,10 +137,6 @@ class Case:
             for i, beat in enumerate(packet.beats):
                 beat_flags = (SOP if i == 0 else 0) | (EOP if i == len(packet.beats) - 1 else 0)
                 self.record(EXPECT[stream], flags=beat_flags | flags, aux=index, header=packet.header, data=beat)
-        return outputs
-
-    def send_partial(self, header, beats, count):
-        self.beats_in(header, beats, count)
 
     # CONFIGURATION
     def cfg(self, operation, ctx, tag=0, length=0, beats=None, src=0x0042, dst=None):
@@ -164,13 +172,13 @@ class Case:
 
     # COLLECTIVES
     def coll(self, ctx, alg, src, combine=1, redop=SUM, dtype=FP32, step=0, tag=0, beats=None, length=None,
-             dst=None, mcast=0, **measure):
+             dst=None, mcast=0, **options):
         if beats is None:
             beats = payload(self.rng, dtype, 1 if length is None else length)
         header = make_header(dst=self.node_id if dst is None else dst, src=src, kind=COLL, alg=alg,
                              combine=combine, redop=redop, dtype=dtype, step=step, ctx=ctx, tag=tag,
                              len=len(beats) - 1, mcast=mcast)
-        return self.send(header, beats, **measure)
+        return self.send(header, beats, **options)
 
     def save(self):
         assert len(self.lines) < MAX_RECORDS
@@ -295,6 +303,14 @@ def latency():
     case.drain()
     case.coll(1, BT_UP, host, dtype=FP32, tag=40, length=1, measure_result=True)
     case.drain()
+
+    # Own host's BF16 contribution, forwarded and completing
+    for length in (1, 3, 4):
+        case.coll(3, RD, rd_partner, dtype=BF16, tag=50 + length, length=length)
+        case.drain()
+        case.coll(3, RD, host, dtype=BF16, tag=50 + length, length=length, measure_header=True,
+                  measure_result=True, note=True)
+        case.drain()
     case.idle(40)
     case.end(LATENCY_FIGURES)
     return case
@@ -597,6 +613,68 @@ def hazards():
         contribute(second, tag)
         contribute(host, tag)
     case.drain()
+
+    # Expected count 2, contributions one to four cycles apart. The second releases the slot and the third
+    # opens it again from the identity.
+    case.communicator(35, 4, 2)
+    child = case.children(35)[0]
+    for dtype in (FP32, INT32, BF16):
+        for spacing in range(1, 5):
+            tag = 4 * dtype + spacing
+            for index, source in enumerate((child, host, child, host)):
+                if index and spacing > 1:
+                    case.idle(spacing - 1)
+                case.coll(35, BT_UP, source, dtype=dtype, tag=tag, length=1,
+                          beats=payload(case.rng, dtype, 1, corners=0.3))
+            case.drain()
+
+    # FREE or ABORT in the cycle after a contribution, which either counts or completes the slot. What was
+    # summed before is discarded, and the key starts again.
+    case.communicator(36, 3, 0)
+    first, second = case.children(36)
+    tag = 0
+    for operation in (FREE, ABORT):
+        for completing in (False, True):
+            for settled in (True, False):
+                case.coll(36, BT_UP, first, tag=tag, length=1)
+                if completing:
+                    case.coll(36, BT_UP, second, tag=tag, length=1)
+                if settled:
+                    case.drain()
+                case.coll(36, BT_UP, host, tag=tag, length=1)
+                case.cfg(operation, 36, tag=tag)
+                case.write(36, 3, 0)
+                case.cfg(VALIDATE, 36)
+                for source in (first, second, host):
+                    case.coll(36, BT_UP, source, tag=tag, length=1)
+                case.drain()
+                tag += 1
+
+    # Completing own-host contribution behind a forwarded packet, with idle cycles inside it. With credits
+    # paced, a burst of 16 or 12 beats spends the egress counter first, so the forwarded packet holds the
+    # merge while credits return one every cycle or one every four cycles.
+    assert not case.model.slots
+    tag = 0
+    for pace, burst, positions, cycles in [(0, 0, (2, 4, 6), (1, 3, 8)), (1, 16, (1, 2, 3, 4), (2, 5)),
+                                           (1, 12, (1, 2, 3, 4), (2, 5)), (4, 16, (1, 2, 3, 4), (2, 5)),
+                                           (4, 12, (1, 2, 3, 4), (2, 5))]:
+        for position in positions:
+            for idle in cycles:
+                case.coll(31, RD, partner, tag=tag, length=8)
+                case.drain()
+                if pace:
+                    case.withhold(400)
+                    for length in (8, burst - 8):
+                        case.send(make_header(dst=0x0777, src=0x0123, kind=DATA, len=length - 1),
+                                  payload(case.rng, FP32, length))
+                case.send(make_header(dst=0x0778, src=0x0124, kind=DATA, len=4), payload(case.rng, FP32, 5))
+                if pace:
+                    case.withhold(160, pace=pace)
+                case.coll(31, RD, host, tag=tag, length=8, gaps={position: idle})
+                case.drain()
+                if pace:
+                    case.withhold(0)
+                tag += 1
     case.idle(30)
     case.end(result_bound=9)
     return case
@@ -742,6 +820,31 @@ def reset():
         case.coll(51, RD, 0x0B06 if tag % 2 else host, combine=0, tag=tag, length=1)
         case.coll(51, RD, 0x0B06 if tag % 3 else partner, tag=tag, length=1)
     case.send(make_header(dst=host, src=0x0B06, kind=COLL, alg=BT_UP, ctx=51, len=0), payload(case.rng, FP32, 1))
+    case.drain()
+
+    # WRITE cut by a reset after its first beat, zero to six cycles later, then written in full and used.
+    # Its answer depends on the header alone and may leave before the reset, which drops it otherwise.
+    own = case.node_id
+    for wait in (0, 1, 3, 6):
+        ctx = 53 + wait
+        case.communicator(ctx, 16, 5)
+        case.cfg(FREE, ctx)
+        case.drain()
+        header = make_header(dst=own, src=0x0042, kind=CFG, alg=WRITE, ctx=ctx, len=1)
+        case.send_partial(header, [case.rng.getrandbits(256), 199 | (77 << 16)], 1, answer=OK)
+        if wait:
+            case.idle(wait)
+        case.reset(2)
+        case.communicator(ctx, 6, 3)
+        for step in range(4):
+            case.coll(ctx, RD, own, combine=0, step=step)
+            case.coll(ctx, RH, own, combine=0, step=step)
+        case.coll(ctx, BT_UP, 0x0321, combine=0, length=2)
+        case.coll(ctx, BT_DOWN, 0x0321, combine=0, length=1)
+        case.coll(ctx, RD, own, step=1, tag=wait, length=2)
+        case.coll(ctx, RD, case.partner(ctx, RD, 1), step=1, tag=wait, length=2)
+        case.coll(ctx, BT_UP, 0x0322, tag=wait, length=1)
+        case.drain()
     case.idle(30)
     case.end()
     return case

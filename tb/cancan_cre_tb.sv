@@ -30,6 +30,7 @@ module cancan_cre_tb;
   localparam int FP32_BEAT = 2;
   localparam int HEADER_LATENCY = 3;
   localparam int RESULT_LATENCY = 4;
+  localparam int NOTE_LATENCY = 5;
 
   // DUT PORTS
   logic clk = 1'b0;
@@ -129,6 +130,7 @@ module cancan_cre_tb;
   int due_head = 0;
   int due_tail = 0;
   int withhold_left = 0;
+  int withhold_pace = 0;
   int granted = 0;
   int granted_history [8];
   int received = 0;
@@ -163,6 +165,8 @@ module cancan_cre_tb;
   int header_latency = -1;
   int result_latency = -1;
   int result_latency_by_type [4] = '{-1, -1, -1, -1};
+  int note_header_latency [4] = '{-1, -1, -1, -1};
+  int note_result_latency [4] = '{-1, -1, -1, -1};
   int result_bound = 0;
   int drain_count = 0;
 
@@ -200,6 +204,15 @@ module cancan_cre_tb;
     return low + int'(next_random() % (high - low + 1));
   endfunction
 
+  function automatic string dtype_name(int dtype);
+    case (dtype)
+      0: return "fp32";
+      1: return "int32";
+      2: return "bf16";
+      default: return "reserved";
+    endcase
+  endfunction
+
   function automatic string stream_name(int stream);
     case (stream)
       0: return "forward";
@@ -229,6 +242,12 @@ module cancan_cre_tb;
       $display("FIGURE header_latency_cycles %0d", header_latency);
       $display("FIGURE result_latency_cycles %0d", result_latency);
       $display("FIGURE passthrough_latency_cycles %0d", pt_latency);
+    end
+    for (int dtype = 0; dtype < 4; dtype++) begin
+      if (note_header_latency[dtype] >= 0)
+        $display("note: %s_own_host_header_latency %0d", dtype_name(dtype), note_header_latency[dtype]);
+      if (note_result_latency[dtype] >= 0)
+        $display("note: %s_own_host_result_latency %0d", dtype_name(dtype), note_result_latency[dtype]);
     end
     $display("FIGURE cycles %0d", cycle);
     $display("%0d records, %0d resets, %0d drains, %0d egress beats, %0d pass-through flits checked",
@@ -323,6 +342,7 @@ module cancan_cre_tb;
     due_head = 0;
     due_tail = 0;
     withhold_left = 0;
+    withhold_pace = 0;
     granted = 0;
     received = 0;
     for (int i = 0; i < 8; i++)
@@ -377,9 +397,25 @@ module cancan_cre_tb;
     automatic int index = stream_pos[stream][head[stream]];
     automatic int packet = aux_of(index);
     head[stream]++;
-    if (flags_of(index)[SOP] && flags_of(index)[HEADER_LATENCY])
+
+    // Noted latencies, kept out of the figures
+    if (flags_of(index)[SOP] && flags_of(index)[NOTE_LATENCY]) begin
+      automatic int dtype = int'(header_of(index)[40:39]);
+      automatic int beats = int'(header_of(index)[62:60]) + 1;
+      if (flags_of(index)[HEADER_LATENCY]) begin
+        $display("note: packet %0d, %s, %0d beats, header latency %0d", packet, dtype_name(dtype), beats,
+                 cycle - in_sop_cycle[packet]);
+        note_header_latency[dtype] = larger(note_header_latency[dtype], cycle - in_sop_cycle[packet]);
+      end
+      if (flags_of(index)[RESULT_LATENCY]) begin
+        $display("note: packet %0d, %s, %0d beats, result latency %0d", packet, dtype_name(dtype), beats,
+                 cycle - in_eop_cycle[packet]);
+        note_result_latency[dtype] = larger(note_result_latency[dtype], cycle - in_eop_cycle[packet]);
+      end
+    end else if (flags_of(index)[SOP] && flags_of(index)[HEADER_LATENCY]) begin
       header_latency = larger(header_latency, cycle - in_sop_cycle[packet]);
-    if (flags_of(index)[SOP] && flags_of(index)[RESULT_LATENCY]) begin
+    end
+    if (flags_of(index)[SOP] && flags_of(index)[RESULT_LATENCY] && !flags_of(index)[NOTE_LATENCY]) begin
       automatic int latency = cycle - in_eop_cycle[packet];
       automatic int dtype = int'(header_of(index)[40:39]);
       result_latency = larger(result_latency, latency);
@@ -477,7 +513,8 @@ module cancan_cre_tb;
       return;
     if (withhold_left > 0) begin
       withhold_left--;
-      return;
+      if (withhold_pace == 0 || withhold_left % withhold_pace != 0)
+        return;
     end
     if (due_head != due_tail && due[due_head & 63] <= cycle) begin
       eg_credit <= 1'b1;
@@ -581,6 +618,7 @@ module cancan_cre_tb;
         cursor++;
       end else if (kind == WITHHOLD) begin
         withhold_left = aux_of(cursor);
+        withhold_pace = int'(flags_of(cursor));
         cursor++;
       end else if (kind == IDLE) begin
         if (idle_until < 0)
