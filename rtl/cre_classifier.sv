@@ -268,6 +268,20 @@ module cre_classifier (
 
   // The later result beats of a contribution that is also forwarded wait for
   // room at RW, so the merge must not start its release packet early.
-  assign rel_hold = cc_valid & packet_forward & packet_reduce & cc_complete;
+  // An idle cycle inside the packet empties CC, so the hold lasts from the
+  // header's entry to CC until the last beat leaves.
+  logic packet_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packet_open <= 1'b0;
+    end else if (header_to_cc) begin
+      packet_open <= 1'b1;
+    end else if (cc_leave & cc_eop) begin
+      packet_open <= 1'b0;
+    end
+  end
+
+  assign rel_hold = packet_open & packet_forward & packet_reduce & cc_complete;
 
 endmodule
