@@ -99,6 +99,8 @@ module cre_classifier (
   logic packet_status;
   logic route_sent;
   logic route_pending;
+  logic copy_sent;
+  logic copy_load;
   logic needs_status;
   logic needs_reserve;
   logic room_ok;
@@ -111,12 +113,23 @@ module cre_classifier (
   assign cc_leave = cc_valid
                   & ~route_pending
                   & ~bf16_wait
-                  & (~packet_forward | rw_ready)
+                  & (~packet_forward | copy_sent | rw_ready)
                   & (~needs_status | sts_ready)
                   & (~needs_reserve | room_ok);
 
+  // A BF16 beat stays two cycles in CC, so its forwarded copy leaves in the
+  // first one to keep the header latency. It goes only when the beat could
+  // leave as well: room and status space never shrink while CC holds.
+  assign copy_load = cc_valid
+                   & bf16_wait
+                   & packet_forward
+                   & ~copy_sent
+                   & rw_ready
+                   & (~needs_status | sts_ready)
+                   & (~needs_reserve | room_ok);
+
   assign route_load = cc_valid & route_pending & rw_ready;
-  assign rw_load = (cc_leave & packet_forward) | route_load;
+  assign rw_load = (cc_leave & packet_forward & ~copy_sent) | copy_load | route_load;
   assign lk_to_cc = lk_valid & (~cc_valid | cc_leave);
   assign take = next_valid & (~lk_valid | (lk_to_cc & ~write_due));
   assign header_to_cc = lk_to_cc & lk_sop;
@@ -247,12 +260,18 @@ module cre_classifier (
     if (reset) begin
       cc_valid <= 1'b0;
       route_sent <= 1'b0;
+      copy_sent <= 1'b0;
     end else begin
       cc_valid <= lk_to_cc | (cc_valid & ~cc_leave);
       if (lk_to_cc) begin
         route_sent <= 1'b0;
       end else if (route_load) begin
         route_sent <= 1'b1;
+      end
+      if (lk_to_cc) begin
+        copy_sent <= 1'b0;
+      end else if (copy_load) begin
+        copy_sent <= 1'b1;
       end
     end
   end
