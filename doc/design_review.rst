@@ -122,8 +122,8 @@ at risk.
 Faults found in later reviews are added below the table under the next free
 ID.
 
-Faults found by the bench
--------------------------
+Faults found by the bench and by the second review
+--------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +153,68 @@ Faults found by the bench
      - The release FIFO holds 16 beats. The sustained run now measures
        1.000.
      - ``+test=workload``
+
+   * - DR-14
+     - Own host's 8-beat RD contribution, forwarded and completing, with idle
+       cycles on the link inside it and egress credits returned one at a
+       time. CC empties in the gap, the hold on its release lapses, the merge
+       starts the release, and the block stops as in DR-12.
+     - high
+     - The hold lasts from the header's entry to CC until the last beat
+       leaves CC.
+     - ``+test=hazards``, gaps of 1 to 8 cycles before beats 1 to 6
+   * - DR-15
+     - Three 1-beat contributions to one key back to back where the second
+       completes, and a contribution followed at once by FREE or ABORT of its
+       key. The slot change made at CC could miss the match of the packet
+       behind it.
+     - high
+     - None needed. The match is taken as the beat moves into LK against the
+       slot state of that edge, corrected by the key being written there. The
+       cases pass.
+     - ``+test=hazards``, spacings 1 to 4, FP32, INT32 and BF16, FREE and ABORT
+   * - DR-16
+     - Own host's 4-beat BF16 RD or RH contribution, forwarded and completing,
+       sent at the link rate. CC holds each BF16 beat two cycles, so the
+       forwarded copy owns the merge until its last beat, and the first
+       result beat leaves 10 cycles after the last beat arrives (bound 9).
+     - medium
+     - Open. Passing BF16 beats through CC at the beat rate, with the lanes
+       fed from a 3-beat buffer, would remove it. Three beats or fewer, and
+       every other contribution, meet the bound.
+     - ``+test=latency``, printed as a note line (10 cycles)
+   * - DR-17
+     - Own host's BF16 contribution that is forwarded. Its copy left CC with
+       the beat's second cycle and reached the egress in cycle 7 (bound 6).
+     - medium
+     - The copy leaves in the beat's first cycle in CC, when the beat itself
+       could leave.
+     - ``+test=latency``, note lines (6 cycles)
+   * - DR-18
+     - A WRITE cut by reset between its beats left new peers with the old
+       meta word, an entry that matches neither WRITE.
+     - medium
+     - The interface specification states that such an entry is undefined
+       until it is written again.
+     - ``+test=reset``, WRITE cut 0 to 6 cycles after beat 0, then a full
+       WRITE, VALIDATE and lookups
+   * - DR-19
+     - A reset of the block alone returns 8 ingress credits to a sender that
+       still holds some, and forgets the crossbar's outstanding credits.
+     - medium
+     - The interface specification requires both link partners to be reset
+       with the block, as the plan already did.
+     - ``+test=reset``
+   * - DR-20
+     - The outline was sized before the release FIFO grew to 16 beats.
+     - low
+     - The core is sized from each synthesis until RTL freeze, when the
+       outline is fixed from the frozen RTL's synthesis.
+     - floorplan check, starting utilization
+   * - DR-21
+     - "No contention on either link" did not exclude contention at the merge
+       from another packet in the block.
+     - low
+     - The latency bounds are stated with the measured packet alone in the
+       block.
+     - ``+test=latency``
