@@ -9,7 +9,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=8
 
-.PHONY: synth floorplan place place-ci cts route final ci
+.PHONY: synth floorplan place place-ci cts route final views signoff ci
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
@@ -28,7 +28,7 @@ SECTIONS_place := PLACEMENT
 INPUTS_place = flow/scan_stitch.tcl flow/soften_blockages.tcl flow/place_repair.tcl flow/place_report.tcl flow/place_pictures.tcl \
 	constraints/func.sdc
 SECTIONS_cts := CTS
-INPUTS_cts = flow/post_cts.tcl
+INPUTS_cts = flow/pre_cts.tcl flow/post_cts.tcl
 SECTIONS_final := FINISH
 INPUTS_final = flow/final_rc.tcl
 
@@ -74,12 +74,17 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
 	touch $@
 
+# The congestion map and the layout picture are taken between global and detailed routing.
 $(STAMPS)/route.done: $(STAMPS)/cts.done
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_pictures.tcl RUN_LOG_NAME_STEM=5_1_grt_pictures \
+	  OPENROAD_CMD='openroad -gui -exit -threads 8'
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sum
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # OWN CHECKS
@@ -110,3 +115,30 @@ clock-report: $(STAMPS)/final.done
 
 scan-sim: $(STAMPS)/final.done
 	$(PYTHON) tools/scan_shift.py $(RESULTS)/6_final.v --work build/scan
+
+# HAND-OFF VIEWS
+# Liberty and SPEF come from one session for each corner, since with both corners loaded the fast model takes the
+# slow clock-to-output. The SDCs are written with the tree's reference pins resolved.
+VIEWS := $(CURDIR)/build/views
+views: $(STAMPS)/final.done
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/cancan_cre.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/cancan_cre.v
+	for corner in slow fast; do \
+	  VIEWS=$(VIEWS) $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views_corner.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEWS=$(VIEWS) VIEW_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_mode.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$mode || exit 1; \
+	done
+	cd $(VIEWS) && ls -l cancan_cre.gds cancan_cre.v cancan_cre.lef cancan_cre_slow.lib cancan_cre_fast.lib \
+	  cancan_cre_slow.spef cancan_cre_fast.spef cancan_cre_func.sdc cancan_cre_shift.sdc
+
+# SIGN-OFF
+# The own checks run after a failed sign-off too, so that one run lists every miss.
+signoff: views
+	status=0; \
+	signoff run signoff/cancan_cre.toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

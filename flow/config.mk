@@ -52,9 +52,12 @@ export PRE_DETAIL_PLACE_TCL = $(REPO)/flow/soften_blockages.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/place_repair.tcl
 
 # CTS
+export PRE_CTS_TCL = $(REPO)/flow/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(REPO)/flow/post_cts.tcl
 export CANCAN_FLOW_SDC = $(REPO)/constraints/flow.sdc
+# The macro inputs need 50 ps of hold at both corners, and timing inside a larger design reads a few ps worse.
 export HOLD_SLACK_MARGIN = 10
 
 # FINISH
