@@ -42,3 +42,44 @@ Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic. The sur
   sends a contribution right behind the one that allocates slot 36.
 
 The goals check needs ``macro_area_um2`` from a placed database, so it was not judged by this run.
+
+Review fixes
+------------
+
+A second review of the plan's changes gave cases that the bench then ran (hazards, latency and reset runs). Two
+failed on the RTL and were fixed at commits 4d2021c and f386975 (design review DR-14 and DR-17):
+
+- The hold on a release lapsed when an idle cycle inside an own host's forwarded and completing contribution
+  emptied CC, and the hazards run deadlocked with credits returned one at a time. The hold now lasts until the
+  packet's last beat leaves CC.
+- The forwarded copy of an own host's BF16 contribution left CC with the beat's second cycle and reached the
+  egress in cycle 7. It now leaves in the first.
+
+One case stays open (DR-16): an own host's 4-beat BF16 RD or RH contribution that is forwarded and completes its
+slot gives its first result beat 10 cycles after its last beat. The latency run prints it as a note line, and it
+stands in signoff/pending.
+
+=========================================== ========= =========
+Own host's BF16 contribution, link rate      before    after
+=========================================== ========= =========
+forwarded copy, header latency, 1 to 4 beats 7         6
+result latency, 1 beat                       9         9
+result latency, 3 beats                      10        9
+result latency, 4 beats                      11        10
+=========================================== ========= =========
+
+On commit f386975 all 11 runs pass and the figures above are unchanged. Coverage is 100% of 570 lines and 216
+branches; mutants 29 of 30 and 18 of 20 in control. The survivors:
+
+- ``cre_lane.sv:287`` (above). A proof with Yosys ``sat`` on the lane showed that the term it guards can never
+  change a result: a sum of two significands stays below 4, so no rounding carries two binades up. The term is
+  redundant logic, listed here and left in the RTL.
+- ``cre_slot_table.sv:401`` (above). Every register that the longer clocking loads is read only under the valid
+  bit of the stage that loaded it, and a lockstep simulation of all 11 runs from 5 random starts showed no output
+  difference. This was argued and simulated, not proved.
+- ``cre_classifier.sv:304``, the hold applied to every completing contribution and not only to forwarded ones.
+  Releases then start only when complete, which delays the first result beat of a multi-beat contribution but
+  stays inside the 9-cycle bound counted from the last beat, so no check at the ports can see it.
+
+The slot-36 survivor of the first run is now caught by a hazards case that sends a contribution right behind the
+one that allocates each slot.
