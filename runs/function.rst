@@ -59,14 +59,14 @@ One case stays open (DR-16): an own host's 4-beat BF16 RD or RH contribution tha
 slot gives its first result beat 10 cycles after its last beat. The latency run prints it as a note line, and it
 stands in signoff/pending.
 
-=========================================== ========= =========
-Own host's BF16 contribution, link rate      before    after
-=========================================== ========= =========
-forwarded copy, header latency, 1 to 4 beats 7         6
-result latency, 1 beat                       9         9
-result latency, 3 beats                      10        9
-result latency, 4 beats                      11        10
-=========================================== ========= =========
+============================================= ========= =========
+Own host's BF16 contribution, link rate        before    after
+============================================= ========= =========
+forwarded copy, header latency, 1 to 4 beats  7         6
+result latency, 1 beat                        9         9
+result latency, 3 beats                       10        9
+result latency, 4 beats                       11        10
+============================================= ========= =========
 
 On commit f386975 all 11 runs pass and the figures above are unchanged. Coverage is 100% of 570 lines and 216
 branches; mutants 29 of 30 and 18 of 20 in control. The survivors:
