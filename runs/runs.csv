@@ -3,3 +3,4 @@ synthesis_vt,synth,,,,,,10166,LVT RVT SLVT in synthesis gave 26.2% SLVT cells; S
 first_placement,place,0.9,0,-0.1,0,,14291,func SDC at SS with ideal clocks; hold at FF with ideal clocks; overflow from a global route of the placed cells
 macro_clocks_detached,cts,-74.3,-2156,,,,,trial tree on the first placement with the macro clock pins taken off for the build; no repair; macros clocked 762 to 949 ps at SS against 299 to 383 for registers
 macro_clocks_gated,cts,0.14,0,10.0,,,,trial tree on the first placement with the macro clock pins on their gates; setup and hold repair after the tree (2310 hold buffers); estimated parasitics
+second_placement,place,28.3,0,-13.5,0,,15135,func SDC at SS with ideal clocks; 100857 cells synthesized, 106905 placed; 16 scan chains stitched
