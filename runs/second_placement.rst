@@ -7,7 +7,7 @@ the scan chains stitched after global placement. The review fixes of 4d2021c and
 SS with ideal clocks, by ``flow/place_report.tcl``.
 
 The release FIFO's 8 extra entries took the egress from 11,841 to 19,945 cells and the synthesized cell area from
-11,876 to 13,180 um2. The core grew with it, since it is sized from each synthesis.
+11,876 to 13,375 um2. The core grew with it, since it is sized from each synthesis.
 
 ================================ ================= =================
 Item                             first placement   second placement

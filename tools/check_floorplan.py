@@ -214,12 +214,70 @@ plain = [inst.getName() for inst in flops if re.match(r"DFFH", inst.getMaster().
 asynchronous = [inst for inst in flops if inst.getMaster().getName().startswith("DFFASRH")]
 check(len(plain) == 0, f"every flop but the reset synchronizer is a scan flop ({len(plain)} plain: {' '.join(plain[:3])})")
 check(len(asynchronous) <= 2, f"{len(asynchronous)} asynchronous flops, the two synchronizer stages at most")
-for inst in flops:
-    if inst.getMaster().getName().startswith("SDF"):
-        enable = inst.findITerm("SE").getNet()
-        if enable is None or enable.getName() != "scan_en":
-            check(False, f"{inst.getName()} scan enable on {enable.getName() if enable else 'nothing'}, not scan_en")
+
+
+def from_scan_enable(net):
+    """Whether the net is the scan_en port's, through buffers only."""
+    for _ in range(32):
+        if net is None:
+            return False
+        if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return False
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return False
+
+
+wrong_enable = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDF")
+                and not from_scan_enable(inst.findITerm("SE").getNet())]
+check(not wrong_enable, f"every scan flop's SE comes from scan_en through buffers ({len(wrong_enable)} not: {' '.join(wrong_enable[:3])})")
+
+
+# SCAN CHAINS
+
+
+def source_through_buffers(net):
+    """The instance terminal that drives the net, past buffers, or the port that does."""
+    for _ in range(32):
+        if net is None:
+            return None
+        if net.getBTerms() and any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return next(bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT")
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        if not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return drivers[0]
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return None
+
+
+scan_flops = {inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDF")}
+on_chain = set()
+lengths = []
+broken = []
+for index in range(16):
+    port = block.findBTerm(f"scan_out[{index}]")
+    source = source_through_buffers(port.getNet() if port else None)
+    length = 0
+    while source is not None and not isinstance(source, odb.dbBTerm):
+        inst = source.getInst()
+        if inst.getName() not in scan_flops or source.getMTerm().getName() != "QN" or inst.getName() in on_chain:
+            source = None
             break
+        on_chain.add(inst.getName())
+        length += 1
+        source = source_through_buffers(inst.findITerm("SI").getNet())
+    if source is None or source.getName() != f"scan_in[{index}]":
+        broken.append(index)
+    lengths.append(length)
+check(not broken, f"16 chains from scan_in[i] to scan_out[i] through scan flops only (broken: {broken})")
+check(on_chain == scan_flops, f"every scan flop on a chain ({len(on_chain)} of {len(scan_flops)})")
+check(max(lengths) - min(lengths) <= 1, f"chains balanced within one flop ({min(lengths)} to {max(lengths)})")
 
 print(f"{passes} passed, {len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -38,7 +38,7 @@ openroad -python -exit tools/check_floorplan.py --db $RESULTS/3_3_place_gp.odb -
 record "floorplan and scan targets" $?
 tail -n 3 build/ci/floorplan.log
 
-# The same check must fail on a database with a flipped macro, a pin on the wrong edge and a plain flop.
+# The same check must fail on a database with a flipped macro, a pin on the wrong edge, a plain flop and a cut chain.
 openroad -python -exit tests/cases/break_floorplan.py $RESULTS/3_3_place_gp.odb build/ci/broken.odb > build/ci/break.log 2>&1
 record "broken database written" $?
 openroad -python -exit tools/check_floorplan.py --db build/ci/broken.odb --synth-stat $STAT \
@@ -47,7 +47,8 @@ status=$?
 grep -c "^FAIL" build/ci/floorplan_broken.log
 [ $status -ne 0 ] && grep -q "T0 pins face west" build/ci/floorplan_broken.log \
   && grep -q "FAIL  every pin on its planned edge" build/ci/floorplan_broken.log \
-  && grep -q "FAIL  every flop but the reset synchronizer is a scan flop" build/ci/floorplan_broken.log
+  && grep -q "FAIL  every flop but the reset synchronizer is a scan flop" build/ci/floorplan_broken.log \
+  && grep -q "FAIL  16 chains" build/ci/floorplan_broken.log
 record "floorplan check fails on the broken database" $?
 
 # RESET AND VT MIX
