@@ -7,30 +7,33 @@ BF16 payloads (sum, max, min) in 64 accumulator slots across 8 lanes. A neighbou
 crosses the block north to south through two register stages. The block is flat, in ASAP7, at 800 MHz, with 19
 SRAM macros.
 
-![placement](runs/first_placement_cells.png)
+![placement](runs/second_placement_cells.png)
 
-**Status: not signed off.** The RTL, bench, constraints and the flow through placement are in place and checked;
-the clock tree, routing, GDS and the full sign-off run are the open work (see Open items).
+**Status: not signed off.** The RTL passes its bench, coverage and mutant bars, and the full design is placed at
+1.25 ns with setup met at SS. The first pass through the clock tree, routing and GDS is running; the full sign-off
+run and RTL freeze are the open work (see Open items). `LANES` is 8: the locked throughput targets need a whole
+FP32 beat reduced each cycle.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +0.9 ps, TNS 0 at placement (ideal clocks) | runs/first_placement.rst |
+| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +28.3 ps, TNS 0 at placement (ideal clocks) | runs/second_placement.rst |
 | Clock, mode shift | 10 ns | not yet timed after placement | |
 | Uncertainty | setup 30 ps, hold 8 ps | in constraints/clock.sdc | |
 | Ingress beats per cycle | at least 0.98 | 1.000 | runs/function.rst |
 | Lookups per cycle | at least 0.98 | 1.000 | runs/function.rst |
 | FP32 elements per lane and cycle | at least 0.98 | 1.000 (8 per cycle at 8 lanes) | runs/function.rst |
 | Header latency | at most 6 cycles | 6 | runs/function.rst |
-| Result latency | at most 9 cycles | 9 (BF16), 8 (FP32, INT32) | runs/function.rst |
+| Result latency | at most 9 cycles | 9 (BF16), 8 (FP32, INT32); 10 for an own host's forwarded 4-beat BF16 contribution (open, DR-16) | runs/function.rst |
 | Pass-through latency | exactly 2 cycles | 2 | runs/function.rst |
-| Outline | width 1.2 x height, 48% at start | 225.072 x 187.920 um die, 48.0% at start | runs/first_placement.rst |
+| Outline | width 1.2 x height, 48% at start | 232.848 x 194.400 um die, 48% at start (not frozen) | runs/second_placement.rst |
 | Layers | signals M1 to M7, M8 and M9 power | MAX_ROUTING_LAYER M7, supply pins on M9 | tools/check_floorplan.py |
-| Vt mix | SLVT at most 25% of cells | 0.2% SLVT at placement | runs/first_placement.rst |
+| Vt mix | SLVT at most 25% of cells | 0.1% SLVT at placement | runs/second_placement.rst |
 | Static IR drop | at most 2% per rail | not yet measured | |
 | Coverage | 90% lines and branches | 100% and 100% | runs/function.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | runs/function.rst |
+| Cells | about 50,000 planned | 100,857 synthesized, 106,905 placed (lanes 6,600 each, egress 19,900) | runs/second_placement.rst |
 
 Figures that rest on the macros' typical-only Liberty are estimates.
 
@@ -43,8 +46,10 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 |---|---|
 | `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan-target check, and that check failing on a broken database |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap and stitching, placement with timing repair |
-| `make final` | clock tree, routing and GDS |
-| `signoff run signoff/cancan_cre.toml` | the full sign-off of the block |
+| `make final` | clock tree, routing, fill and GDS |
+| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in build/views/ |
+| `make signoff` | every stage to GDS, the views, `signoff run signoff/cancan_cre.toml` and `make checks` |
+| `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, Vt mix, floorplan and scan targets, clock skew and insertion at each corner |
 
 `build/` holds every result and is never committed.
 
