@@ -29,6 +29,8 @@ INPUTS_place = flow/scan_stitch.tcl flow/soften_blockages.tcl flow/place_repair.
 	constraints/func.sdc
 SECTIONS_cts := CTS
 INPUTS_cts = flow/pre_cts.tcl flow/post_cts.tcl
+SECTIONS_route := ROUTE
+INPUTS_route = flow/post_grt.tcl
 SECTIONS_final := FINISH
 INPUTS_final = flow/final_rc.tcl
 
@@ -70,13 +72,15 @@ ci:
 	bash tools/ci.sh
 
 # CLOCK TREE, ROUTING, FINISH
+# The tree stage reports its metrics before the repair in its hook, and the global route's repeat the repair's own
+# last lines. Each takes five minutes here, so both are skipped.
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sum
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' SKIP_REPORT_METRICS=1 do-cts
 	touch $@
 
 # The congestion map and the layout picture are taken between global and detailed routing.
-$(STAMPS)/route.done: $(STAMPS)/cts.done
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sum
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' SKIP_REPORT_METRICS=1 do-5_1_grt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_pictures.tcl RUN_LOG_NAME_STEM=5_1_grt_pictures \
 	  OPENROAD_CMD='openroad -gui -exit -threads 8'
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -60,6 +60,11 @@ export CANCAN_FLOW_SDC = $(REPO)/constraints/flow.sdc
 # The macro inputs need 50 ps of hold at both corners, and timing inside a larger design reads a few ps worse.
 export HOLD_SLACK_MARGIN = 10
 
+# ROUTE
+# The global-route repair runs in the hook, so that hold repair may use the HB delay cells.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/post_grt.tcl
+
 # FINISH
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(REPO)/flow/final_rc.tcl

@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 source $::env(CANCAN_FLOW_SDC)
 
 # SETUP AND HOLD REPAIR
+# The platform's *xp* pattern bars the HB delay cells. With buffers alone, hold repair stopped 74 ps short on the
+# scan and ingress paths, whose registers the tree clocks up to 140 ps apart.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
