@@ -4,3 +4,5 @@ first_placement,place,0.9,0,-0.1,0,,14291,func SDC at SS with ideal clocks; hold
 macro_clocks_detached,cts,-74.3,-2156,,,,,trial tree on the first placement with the macro clock pins taken off for the build; no repair; macros clocked 762 to 949 ps at SS against 299 to 383 for registers
 macro_clocks_gated,cts,0.14,0,10.0,,,,trial tree on the first placement with the macro clock pins on their gates; setup and hold repair after the tree (2310 hold buffers); estimated parasitics
 second_placement,place,28.3,0,-13.5,0,,15135,func SDC at SS with ideal clocks; 100857 cells synthesized, 106905 placed; 16 scan chains stitched
+first_route,cts,0.10,0,-73.8,,,16707,121998 cells (105866 placed); 2107 clock buffers; hold repair with BUFx2 only stopped at 3444 failing endpoints after 12576 buffers; estimated parasitics
+first_route,global_route,-311.2,-37610,,0,,,global-route parasitics before the repair in flow/post_grt.tcl; 546 failing setup endpoints, lane X2 loop worst; 30.3% routing usage
