@@ -74,7 +74,7 @@ Global-route overflow            0                                     0 (30.3% 
 The global-route column is read before the repair in ``flow/post_grt.tcl``. That repair took the lane X2
 loop from -311 ps to -55 ps in its first 950 iterations, and then stalled at -52.3 ps on the read address of the
 accumulator macros (``g_bank[1].u_bank/g_column[3].u_ram/u_macro/raddr_in``), with a TNS of -12.9 ns after 38
-minutes. The lanes' cells lie where the floorplan plan does not put them (lane 0 at x 35 to 74 um, lane 4 at
+minutes. The lanes' cells do not stay in their slices beside the macro columns (lane 0 at x 35 to 74 um, lane 4 at
 x 165 to 223 um, 10th to 90th percentile), and a few of each lane's cells sit far outside those boxes.
 
 Not checked
