@@ -77,6 +77,29 @@ accumulator macros (``g_bank[1].u_bank/g_column[3].u_ram/u_macro/raddr_in``), wi
 minutes. The lanes' cells do not stay in their slices beside the macro columns (lane 0 at x 35 to 74 um, lane 4 at
 x 165 to 223 um, 10th to 90th percentile), and a few of each lane's cells sit far outside those boxes.
 
+Clock arrivals at the port registers and macros
+-----------------------------------------------
+
+``tools/clock_report.tcl`` on the tree's database (``4_1_cts.odb``), one corner a session, propagated clocks with
+the derates off and parasitics estimated from placement. Figures in ps; "worst off" is the largest distance from
+the group's mean::
+
+    corner SS
+    group                      pins      min     mean      max     skew  worst off
+    input port registers        885    205.4    231.0    271.5     66.1       40.5
+    output port registers       869    199.3    201.6    271.4     72.1       69.9
+    port registers             1754    199.3    216.4    271.5     72.2       55.1
+    macro clock pins             35    167.3    235.2    252.2     84.9       68.0
+
+    corner FF
+    port registers             1754    118.3    129.1    163.7     45.3       34.5
+    macro clock pins             35     97.7    137.7    147.9     50.2       40.0
+
+The port registers lie within 55.1 ps of their mean at SS, inside sign-off's 62.5 ps (5% of the period), but
+with no derate and no extracted wire; the hold paths above, timed with the 5% derates, put the ingress port
+registers 97 ps after the mean. The three table macros are clocked 41 to 49 ps before the port-register mean and
+the accumulator macros 21 to 36 ps after it at SS.
+
 Not checked
 -----------
 
