@@ -9,17 +9,19 @@ SRAM macros.
 
 ![placement](runs/second_placement_cells.png)
 
-**Status: not signed off.** The RTL passes its bench, coverage and mutant bars, and the full design is placed at
-1.25 ns with setup met at SS. The first pass through the clock tree, routing and GDS is running; the full sign-off
-run and RTL freeze are the open work (see Open items). `LANES` is 8: the locked throughput targets need a whole
-FP32 beat reduced each cycle.
+**Status: not signed off.** The figures below come from commit 82028c0's RTL for function and from commit
+f78e0a1's for layout (the two later classifier fixes, 4d2021c and f386975, are not in any layout yet). The RTL
+passes its bench, coverage and mutant bars, and the full design is placed at 1.25 ns with setup met at SS. The
+first pass through the clock tree reached global routing (runs/first_route.rst); detailed routing, GDS, the views
+and the full sign-off run have not run, and the RTL is not frozen. `LANES` is 8: the locked throughput targets
+need a whole FP32 beat reduced each cycle.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +28.3 ps, TNS 0 at placement (ideal clocks) | runs/second_placement.rst |
-| Clock, mode shift | 10 ns | not yet timed after placement | |
+| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup WNS +28.3 ps, TNS 0 at placement (ideal clocks); +0.10 ps after the tree; -52.3 ps at global route, hold -73.8 ps after the tree (open) | runs/second_placement.rst, runs/first_route.rst |
+| Clock, mode shift | 10 ns | only its constraints checked (signoff --early passes sdc, constrained, exceptions in both modes) | CI |
 | Uncertainty | setup 30 ps, hold 8 ps | in constraints/clock.sdc | |
 | Ingress beats per cycle | at least 0.98 | 1.000 | runs/function.rst |
 | Lookups per cycle | at least 0.98 | 1.000 | runs/function.rst |
@@ -70,4 +72,13 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 
 ## Open items
 
-Every item that sign-off does not pass yet stands in signoff/pending with its figure and cause.
+Every item that a sign-off run fails stands in signoff/pending with its figure and cause. No full sign-off run
+has been made yet, so the list holds only the miss that the bench measures (DR-16). The work in hand:
+
+- a full `make final` on the current RTL, with the HB delay cells free for hold repair from the tree on;
+- the tree's branch skew, which puts the ingress port registers about 97 ps behind the mean arrival with the
+  derates in (runs/first_route.rst);
+- setup at global route (-52.3 ps on the accumulator read address and the lanes' X2 loop), where the lanes'
+  cells spread out of their slices beside the macro columns;
+- the own host's 4-beat BF16 result latency of 10 cycles (design review DR-16);
+- the full sign-off run, the views, RTL freeze with the outline fixed, and the change-order revision.
