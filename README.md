@@ -9,7 +9,7 @@ SRAM macros.
 
 ![placement](runs/second_placement_cells.png)
 
-**Status: not signed off.** The figures below come from commit 82028c0's RTL for function and from commit
+**Status: not signed off.** The figures below come from commit f386975's RTL for function and from commit
 f78e0a1's for layout (the two later classifier fixes, 4d2021c and f386975, are not in any layout yet). The RTL
 passes its bench, coverage and mutant bars, and the full design is placed at 1.25 ns with setup met at SS. The
 first pass through the clock tree reached global routing (runs/first_route.rst); detailed routing, GDS, the views
