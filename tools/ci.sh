@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs the checks that every landing must pass; prints one line per step and a count.
 set -u
 cd "$(dirname "$0")/.."
 
