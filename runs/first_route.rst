@@ -103,7 +103,7 @@ the accumulator macros 21 to 36 ps after it at SS.
 Not checked
 -----------
 
-Hold after the global-route repair, detailed routing, DRC, extraction, GDS, the views and sign-off had not run
-when this record was written.
+The run was stopped during the global-route setup repair, still at -52.3 ps after about 40 minutes, so hold after
+the global-route repair, detailed routing, DRC, extraction, GDS, the views and sign-off did not run.
 
 Cells exclude taps and tie cells, and the cell area excludes macros and taps.
