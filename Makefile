@@ -36,8 +36,8 @@ SECTIONS_cts := CTS
 INPUTS_cts = flow/pre_cts.tcl flow/post_cts.tcl
 SECTIONS_grt := ROUTE
 INPUTS_grt = flow/pre_grt.tcl flow/post_grt.tcl flow/route_pictures.tcl
-SECTIONS_route := ROUTE
-INPUTS_route = flow/pre_grt.tcl flow/post_grt.tcl
+SECTIONS_route := ROUTE DETAIL
+INPUTS_route = flow/pre_grt.tcl flow/post_grt.tcl flow/pre_drt.tcl
 SECTIONS_final := FINISH
 INPUTS_final = flow/final_rc.tcl
 

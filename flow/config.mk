@@ -66,6 +66,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/post_grt.tcl
 
+# DETAIL
+export PRE_DETAIL_ROUTE_TCL = $(REPO)/flow/pre_drt.tcl
+
 # FINISH
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(REPO)/flow/final_rc.tcl

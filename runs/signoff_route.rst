@@ -1,0 +1,83 @@
+Signoff route
+=============
+
+The second run of every stage on the frozen RTL (commit 5c41638), from a clean build folder with ``make final`` on
+commit 9d05463: 8 threads to global routing, 14 for detailed routing. It differs from the full route only in the
+global router's layer adjustment (0.55 on M2 and 0.45 on M3, ``flow/pre_grt.tcl``).
+
+To the tree
+-----------
+
+Synthesis, placement and the tree repeated the full route exactly: 103,230 cells synthesized, 110,108 placed at
+51.8% with setup at +6.32 ps (SS, ideal clocks), and after the tree setup -0.04 ps and hold -23.3 ps on a few scan
+inputs (RSZ-0064). Placement took 21 minutes and the tree with its repair 13.
+
+Global route
+------------
+
+No overflow, at 35.7% of the routing resources against 29.9%, since the adjustment takes resources off M2 and M3::
+
+    Layer         Resource        Demand        Usage (%)
+    M2              533954        284618           53.30%
+    M3              897572        506290           56.41%
+    M4              954357        343079           35.95%
+    M5             1042529        406041           38.95%
+    M6              695313        159446           22.93%
+    M7              849641         73463            8.65%
+    Total wirelength: 1252913 um
+
+Before repair the lanes' X2 loop read -132.8 ps on 279 endpoints (the full route: -116.1 ps on 408). Setup and hold
+repair took 46 minutes together (289 buffers, 1,219 cells resized, 1,077 of them to a lower Vt, and 225 hold
+buffers). After legalization::
+
+    wns max -3.45
+    tns max -5.32
+    worst slack min 8.33
+
+The stage took 65 minutes, 7 of them pin access. The congestion map and the cells before detailed routing are in
+``runs/signoff_route_grt_congestion.png`` and ``runs/signoff_route_grt_cells.png``.
+
+Detailed route
+--------------
+
+The layer adjustment cut the first iteration from 49 to 20 minutes and its violations from 45,380 to 37,372, a
+third fewer on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    379      0    359      0     27      0     23      0
+    EOL                  0      0   1516      0    175      0    136      0     12      0      7      0      0
+    Metal Spacing      136      0    644      0   1460      0    413      0    231      0    116      0      0
+    Recheck             31      0   7417      0   4714      0   1353      0    366      0     95      0     18
+    Short                0      1   1592     42    597     44   1843     69    245     11    520      7      2
+    eolKeepOut           0      0  11022      0    711      0    952      0     66      0     20      0      0
+
+============ ============ ========== ============
+Iteration    violations   minutes    peak memory
+============ ============ ========== ============
+0            37,372       20         41.3 GB
+1            6,036        30         45.0 GB
+2            4,165        21         45.0 GB
+============ ============ ========== ============
+
+The second iteration's 45 GB is within 2 GB of the machine's memory. A later run at 14 threads beside any other
+job would fail, so detailed routing runs alone.
+
+Corridor obstructions
+---------------------
+
+From the fourth iteration the count stayed near 1,150 (1,236, 1,214, 1,185, 1,171, 1,136, 1,131), and at the ninth
+1,112 of the 1,131 were shorts on M4 (810) and M6 (302). The router's report after the fifth iteration names the
+source of 1,169 of its 1,214 violations::
+
+    violation type: Short
+        srcs: obstruction:  obstruction:  net:net33654
+        bbox = (71.8810, 5.9520) - (71.9650, 5.9760) on Layer M4
+
+They lie over the whole ECO corridor (x 2.6 to 117.7 um, y 0 to 18.8 um) on 731 nets. The corridor holds its M4
+and M6 tracks by obstructions, but the cells placed under it at half density reach M5 and above through M4
+landings, and every such landing is a short against the obstruction that no iteration can remove. The run was
+stopped in the tenth iteration, after 1 hour 51 minutes of detailed routing.
+
+The global route already keeps the band's tracks free, since its capacity there is zero on M4 and M6. The
+obstructions are therefore removed for detailed routing only (``flow/pre_drt.tcl``), and detailed routing was
+started again from the saved global route. What the routed wires take of the band is counted on the final database.
