@@ -124,7 +124,9 @@ vt-mix: $(STAMPS)/final.done
 	openroad -python -exit tools/check_vt.py $(RESULTS)/6_final.odb
 
 floorplan-check: $(STAMPS)/final.done
-	openroad -python -exit tools/check_floorplan.py --db $(RESULTS)/6_final.odb --synth-stat $(REPORTS)/synth_stat.txt
+	openroad -python -exit tools/check_floorplan.py --db $(RESULTS)/6_final.odb --synth-stat $(REPORTS)/synth_stat.txt \
+	  --corridor-db $(RESULTS)/2_floorplan.odb
+	openroad -python -exit tools/corridor_tracks.py $(RESULTS)/2_floorplan.odb $(RESULTS)/6_final.odb
 
 clock-report: $(STAMPS)/final.done
 	CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_SDC=constraints/func.sdc CLOCK_CORNER=SS \

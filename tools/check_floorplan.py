@@ -8,6 +8,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
 parser.add_argument("--config", default="flow/config.mk")
 parser.add_argument("--synth-stat", help="synth_stat.txt of the synthesis run, for the starting utilization")
+parser.add_argument("--corridor-db", help="the floorplan database, for the corridor's obstructions, which detailed "
+                    "routing removes")
 args = parser.parse_args()
 
 failures = []
@@ -77,16 +79,30 @@ check(placed <= 0.70, f"placed utilization {100 * placed:.1f}% is at most 70%")
 
 # ROUTING LAYERS
 check(settings.get("MAX_ROUTING_LAYER") == "M7", f"signal routing stops at M7 (MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')})")
+high = []
+routed = 0
 for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND"):
-        continue
     wire = net.getWire()
-    if wire is None:
+    if net.getSigType() in ("POWER", "GROUND") or wire is None:
         continue
-    layers = {shape.getTechLayer().getName() for shape in wire.getShapes() if shape.getTechLayer() is not None}
+    routed += 1
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    layers = set()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layers |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+            elif shape.getTechLayer() is not None:
+                layers.add(shape.getTechLayer().getName())
     if layers & {"M8", "M9"}:
-        check(False, f"signal net {net.getName()} has wires on M8 or M9")
-        break
+        high.append(net.getName())
+if routed:
+    check(not high, f"no signal wire on M8 or M9 ({routed} routed nets; {len(high)} reach them: {' '.join(high[:3])})")
 
 # PINS
 sides = [
@@ -199,7 +215,13 @@ soft = [blockage for blockage in block.getBlockages()
         and um(blockage.getBBox().xMax()) >= corridor_right - 1]
 check(any(abs(blockage.getMaxDensity() - 50) < 1 for blockage in soft), "ECO corridor has a 50% placement blockage")
 held = {}
-for obstruction in block.getObstructions():
+corridor_block = block
+if args.corridor_db:
+    corridor_db = odb.dbDatabase.create()
+    if odb.read_db(corridor_db, args.corridor_db) is None:
+        sys.exit(f"FAIL  cannot read {args.corridor_db}")
+    corridor_block = corridor_db.getChip().getBlock()
+for obstruction in corridor_block.getObstructions():
     box = obstruction.getBBox()
     if um(box.yMin()) <= core_bottom + 1 and um(box.xMin()) <= core_left + 1 and um(box.xMax()) >= corridor_right - 1:
         layer = box.getTechLayer()
