@@ -80,4 +80,42 @@ stopped in the tenth iteration, after 1 hour 51 minutes of detailed routing.
 
 The global route already keeps the band's tracks free, since its capacity there is zero on M4 and M6. The
 obstructions are therefore removed for detailed routing only (``flow/pre_drt.tcl``), and detailed routing was
-started again from the saved global route. What the routed wires take of the band is counted on the final database.
+started again from the saved global route.
+
+Second detailed route
+---------------------
+
+Without the obstructions the router finished in 1 hour 38 minutes with no violation and no antenna violation
+(``5_route_drc.rpt`` empty, ``check_antennas``: 0 net and 0 pin violations), peak 45.1 GB:
+
+============ ============ ==========
+Iteration    violations   minutes
+============ ============ ==========
+0            34,650       24
+1            4,071        31
+2            2,524        19
+3            57           10
+4            8            2
+5            8            1
+6            0            5
+============ ============ ==========
+
+Total wire length 1,020,761 um (M2 15%, M3 30%). Fill, the final report and the GDS (6_final.gds, 184 MB) took 20
+minutes more.
+
+The routed wires take most of the corridor's held tracks, mainly with via landings of the cells beneath it
+(``tools/corridor_tracks.py`` on ``6_final.odb``, band from ``2_floorplan.odb``)::
+
+    M4: 428 tracks in the band, 60 clear, 368 used by 1470 nets (901.9 um of wire and landings)
+    M6: 172 tracks in the band, 103 clear, 69 used by 327 nets (98.7 um of wire and landings)
+    FAIL  ECO corridor: 163 M4 and M6 tracks clear over the whole band, at least 550 wanted
+
+A track with a single landing on it counts as used, so this is the strictest reading. The corridor needs either
+no cells under its band or its hold kept by the global route alone; that is a floorplan change for the next run.
+
+Final report of the flow
+------------------------
+
+The flow's own final report (``6_finish.rpt``, both corners in one session, SPEF read once) gives setup -5.55 ps
+(TNS -9.77 ps, 2 endpoints), a slot-table clock-gate enable at SS, and 10 hold misses, the worst -9.05 ps. Its
+static drop is 1.48% on VDD and 1.91% on VSS with the platform's supply points. Sign-off's figures follow.
