@@ -106,6 +106,13 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sum
 	$(ORFS) do-gds
 	touch $@
 
+# The routed layout without supply nets, for the README.
+.PHONY: picture
+picture: $(STAMPS)/final.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_picture.tcl RUN_LOG_NAME_STEM=6_final_picture \
+	  OPENROAD_CMD='openroad -gui -exit -threads 8'
+	convert $(REPORTS)/6_final_layout.png -colors 64 -strip runs/signoff_route_layout.png
+
 # OWN CHECKS
 RESULTS := $(WORK)/results/asap7/cancan_cre/base
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
