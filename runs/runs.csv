@@ -13,3 +13,10 @@ slice_regions,place,,,,,,,inclusive region per slice for the lane cells; global 
 slices_west,place,,,,,,,macro columns at 29.4 to 85% of the core width; lanes no nearer their columns after global placement; stopped there
 full_route,detailed_route,,,,,45380,,first iteration of detailed routing at 14 threads (49 min; 41 GB); three quarters of the violations on M2; stopped in the second iteration
 grt_layers,global_route,,,,0,,,trial global route of the full route tree database without pin access: M2 0.55 and M3 0.45 cut M2 demand by a third and raised M7 from 18726 to 82731; 2% more wire
+lane_seeding,place,-43.8,-889,,,,,lanes placed into their slice strips by rank after global placement and the flow's repair on a copy of the placed database; slow corner only; not hooked into the flow (runs/lane_seeding.rst)
+signoff_route,place,6.32,0,,,,15504,clean build of 9d05463 (RTL 5c41638); synthesis placement and tree repeat the full route exactly
+signoff_route,cts,-0.04,-0.08,-23.3,,,,same as the full route
+signoff_route,global_route,-3.45,-5.32,8.33,0,,,layer adjustment M2 0.55 M3 0.45; 35.7% usage; -132.8 ps on 279 endpoints before repair; 46 minutes of repair
+signoff_route,detailed_route,,,,,1131,,with the corridor obstructions: 1112 of the violations at the ninth iteration were M4 and M6 shorts against them; stopped in the tenth iteration
+signoff_route,detailed_route,,,,,0,,obstructions removed for detailed routing; 6 iterations in 98 minutes at 14 threads; 45.1 GB
+signoff_route,signoff,-5.56,-9.77,-9.05,,379,17873,signoff run: setup at SS func; hold at FF; 70 slew misses at SS; IR 3.84% VDD 4.20% VSS; 379 DRC markers (M6.W.2 and V7.M7.EN.1) in the 96 of 480 windows judged; LVS passes; cell area without macros

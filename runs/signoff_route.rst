@@ -119,3 +119,49 @@ Final report of the flow
 The flow's own final report (``6_finish.rpt``, both corners in one session, SPEF read once) gives setup -5.55 ps
 (TNS -9.77 ps, 2 endpoints), a slot-table clock-gate enable at SS, and 10 hold misses, the worst -9.05 ps. Its
 static drop is 1.48% on VDD and 1.91% on VSS with the platform's supply points. Sign-off's figures follow.
+
+Sign-off
+--------
+
+``signoff run signoff/cancan_cre.toml -j 8 --out build/signoff/full --record`` on the routed base. Function and
+logic pass in full (design, bench, coverage, mutants, gatesim on both netlists, size, equiv, rtl, structure,
+crossings), as do placement, macros, grid, routing, LVS, parasitics, corners and power. The misses, all in
+signoff/pending::
+
+    FAIL  slack        39 of 42 items passed
+        fail setup/func/SS: -0.005555 ns, u_slot_table/current_slot[5] to u_slot_table/g_entry[37].u_gate/u_icg/ENA;
+             2 of 36055 endpoints miss, by 0.00977 ns in all
+        fail hold/func/FF: -0.009046 ns, u_slot_table/packed_low[57] to u_egress/g_release[8].entry[57];
+             10 of 36055 endpoints miss, by 0.03871 ns in all
+    FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 70 pins over; worst u_egress/g_release[0].u_gate/u_icg/ENA 0.371 ns (at most 0.32)
+    FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 3.8426 % (at most 2), 26.9 mV at g_bank[1].u_bank/g_column[3].u_ram/u_macro (216.13, 75.84)
+        fail drop/VSS: 4.1979 % (at most 2), 29.4 mV at g_bank[0].u_bank/g_column[2].u_ram/u_macro (186.106, 30.624)
+    FAIL  drc          3 of 5 items passed
+        fail rule/M6.W.2: 317 of 'Max. vertical width of M6 : 640nm'
+        fail rule/V7.M7.EN.1: 62 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+
+The worst setup paths at SS (``timing/func/SS/setup.rpt``) are the slot-table clock gate (-5.6 ps), lane 5's
+``x1_sticky_limit`` (-4.2 ps) and the lanes' X2 loop, ``result`` back to ``result``, at +3.0 ps (lane 2) and +6.5
+ps (lane 3): the one-cycle loop of DR-1 closes on extracted parasitics with nothing to spare. The pass-through
+south pins have +558.5 ps of setup and +85.1 ps of hold at SS (``tools/port_slack.tcl`` on the final database), and
+the global route carried the pass-through bus with no overflow.
+
+The DRC markers are M6 pieces 54 nm wide and 1.30 to 1.54 um tall on the 5.4 um pitch of the grid's via stacks
+from M5 to M8, over the whole die; the deck ran on 96 of the die's 480 windows, so the full count is larger. The
+static drop was taken from the 135 bump points of the configuration; the worst places lie east of the last VDD
+bump column (x 190 um) and between VSS columns, and rest on the macros' Liberty power, so they are estimates.
+
+The project's own checks on the final database (``make checks``) pass but one: the reset simulation (14 passed),
+the Vt mix (SLVT 1.42% of 127,720 cells), the scan shift simulation of the final netlist (16 chains, 17,179
+flops, 18 passed), the floorplan check (115 of 115, corridor obstructions read from the floorplan database) and
+the clock report, which puts the port registers within 34.7 ps of their mean arrival at SS and 40.2 ps at FF
+(derates off; 64.6 ps on the tree database with placement parasitics). ``tools/corridor_tracks.py`` fails as
+described above. ``make views`` wrote the GDS, LEF, netlist, Liberty and SPEF of each corner, each corner in a
+session of its own, and the SDC of each mode.
+
+Not run
+-------
+
+``make eco`` on the routed base and its sign-off run, and a repair stage for the timing misses.
