@@ -151,7 +151,14 @@ the global route carried the pass-through bus with no overflow.
 The DRC markers are M6 pieces 54 nm wide and 1.30 to 1.54 um tall on the 5.4 um pitch of the grid's via stacks
 from M5 to M8, over the whole die; the deck ran on 96 of the die's 480 windows, so the full count is larger. The
 static drop was taken from the 135 bump points of the configuration; the worst places lie east of the last VDD
-bump column (x 190 um) and between VSS columns, and rest on the macros' Liberty power, so they are estimates.
+bump column (x 190 um) and between VSS columns, and rest on the 4 and 6 mW per macro that the specification gives
+as estimates, so they are estimates too. Power on the workload is 145.4 mW.
+
+The clock check passes at the port registers (40.7 ps from the mean at SS, 41.8 ps at TT and 41.5 ps at FF, against
+62.5 ps, 0 of 1,766 over) but fails clock-pin slew at TT at one pin (66.8 ps against 60, u_egress/eg_data[165]).
+Exceptions, constrained and sdc pass. The run's verdict was SIGNOFF FAIL (23 passed; failed ir, drc, slack,
+clocks, electrical), since the pending list still held the rows of the last session when it started. The list
+now names every miss.
 
 The project's own checks on the final database (``make checks``) pass but one: the reset simulation (14 passed),
 the Vt mix (SLVT 1.42% of 127,720 cells), the scan shift simulation of the final netlist (16 chains, 17,179

@@ -7,15 +7,15 @@ BF16 payloads (sum, max, min) in 64 accumulator slots across 8 lanes. A neighbou
 crosses the block north to south through two register stages. The block is flat, in ASAP7, at 800 MHz, with 19
 SRAM macros.
 
-![cells before detailed routing](runs/full_route_grt_cells.png)
+![routed layout, supply nets hidden](runs/signoff_route_layout.png)
 
-**Status: not signed off.** RTL freeze is declared at commit 5c41638 (see below). The full design has been taken
-from that RTL through synthesis, placement, clock tree and global routing, where setup missed by 2.27 ps and
-hold was met on global-route parasitics (runs/full_route.rst). Detailed routing was stopped in its second iteration with
-45,380 violations, so there is no routed GDS yet, and `signoff run` has been run only in part (lock, design,
-bench, coverage, mutants, size). The change-order revision has its scripts and a trial on a tree database
-(runs/eco_trial.rst) but has not been built on a routed base. `LANES` is 8: the locked throughput targets need a
-whole FP32 beat reduced each cycle.
+**Status: not signed off.** RTL freeze is declared at commit 5c41638 (see below). The full design is routed
+with no router violation and streamed to GDS (runs/signoff_route.rst), and `signoff run signoff/cancan_cre.toml`
+has run on it in full: SIGNOFF FAIL, with 23 checks passed and ir, drc, slack, clocks and electrical failed
+(runs/signoff_route.rst). The run started before the pending list was brought up to date; every miss now stands
+in signoff/pending with its figure and cause. The
+change-order revision has its scripts and a trial on a tree database (runs/eco_trial.rst) but has not been built
+on the routed base. `LANES` is 8: the locked throughput targets need a whole FP32 beat reduced each cycle.
 
 ## RTL freeze
 
@@ -34,10 +34,10 @@ RTL's synthesis).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup -2.27 ps (TNS -5.11 ps), hold +1.99 ps at SS on global-route parasitics; not yet extracted | runs/full_route.rst |
-| Clock, mode shift | 10 ns | only its constraints checked (signoff --early passes sdc, constrained and exceptions in both modes) | CI |
+| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup -5.6 ps on 2 endpoints at SS, hold -9.0 ps on 10 endpoints at FF, extracted (open) | signoff run, runs/signoff_route.rst |
+| Clock, mode shift | 10 ns | setup met; hold -9.0 ps at FF on the same 10 functional endpoints (open) | signoff run, runs/signoff_route.rst |
 | Uncertainty | setup 30 ps, hold 8 ps | in constraints/clock.sdc | |
-| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 64.6 ps at SS on the tree database, derates off (open) | runs/full_route.rst |
+| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 40.7 ps at SS, 41.8 ps at TT, 41.5 ps at FF; 0 of 1,766 port registers over | signoff run |
 | Ingress beats per cycle | at least 0.98 | 1.000 | runs/function.rst, bench on 5c41638 |
 | Lookups per cycle | at least 0.98 | 1.000 | runs/function.rst, bench on 5c41638 |
 | FP32 elements per lane and cycle | at least 0.98 | 1.000 (8 per cycle at 8 lanes) | runs/function.rst, bench on 5c41638 |
@@ -45,14 +45,16 @@ RTL's synthesis).
 | Result latency | at most 9 cycles | 9 (BF16), 8 (FP32, INT32); 10 for an own host's forwarded 4-beat BF16 contribution (open, DR-16) | runs/function.rst, bench on 5c41638 |
 | Pass-through latency | exactly 2 cycles | 2 | runs/function.rst, bench on 5c41638 |
 | Outline | width 1.2 x height, 48% at start | 235.440 x 196.560 um die, 47.8% at start, frozen | runs/full_route.rst |
-| Layers | signals M1 to M7, M8 and M9 power | global route on M2 to M7, supply pins on M9 | runs/full_route.rst, tools/check_floorplan.py |
-| Vt mix | SLVT at most 25% of cells | 1.40% SLVT after the global-route repair | tools/check_vt.py on the global-route database |
-| Static IR drop | at most 2% per rail | not measured (no routed database) | |
-| DRC, LVS | no class of error beyond a stock block's | not run (no routed GDS); 45,380 router violations after the first detailed-routing iteration | runs/full_route.rst |
-| Scan | 16 chains, a shift through every chain | 17,179 scan flops, 1,073 to 1,074 a chain; shift simulation of the global-route netlist passes on all 16 | runs/full_route.rst |
-| Coverage | 90% lines and branches | 100% of lines and branches | CI on a clean clone of this landing (signoff --only coverage) |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) | CI on a clean clone of this landing (signoff --only mutants) |
-| Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 103,230 synthesized, 110,108 placed | signoff --only size, runs/full_route.rst |
+| Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7, none on M8 or M9; supply pins on M9 | tools/check_floorplan.py on the final database |
+| Vt mix | SLVT at most 25% of cells | 1.42% SLVT | tools/check_vt.py on the final database |
+| Power on the workload | no limit | 145.4 mW, an estimate (macros at the specification's 4 and 6 mW) | signoff run |
+| Clock-pin slew | at most 60 ps at TT | 66.8 ps at one of 17,181 clock pins (open) | signoff run |
+| Static IR drop | at most 2% per rail | 3.84% VDD, 4.20% VSS from the bump points, an estimate with the macros at 4 and 6 mW (open) | signoff run |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC: 317 M6.W.2 and 62 V7.M7.EN.1 markers at the grid's via stacks, classes that stock blocks lack (open); 0 router violations | signoff run |
+| Scan | 16 chains, a shift through every chain | 17,179 scan flops, 1,073 to 1,074 a chain; shift simulation of the final netlist passes on all 16 | make checks |
+| Coverage | 90% lines and branches | 100% of lines and branches | signoff run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%); the same three survivors as before | signoff run |
+| Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 103,230 synthesized, 127,720 routed (fill, taps and decap aside) | signoff run, tools/check_vt.py |
 
 Figures that rest on the macros' typical-only Liberty are estimates.
 
@@ -69,10 +71,12 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in build/views/ |
 | `make eco` | the change-order revision, a script on the base's final database, into build/eco/ |
 | `make signoff` | every stage to GDS, the views, the ECO revision, `signoff run` on both revisions, and the project's own checks |
+| `make picture` | the routed layout's picture in runs/ |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, Vt mix, floorplan and scan targets, clock skew and insertion at each corner |
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
-`make views`, `make eco` and `make signoff` have not yet run to the end, since no routed database exists.
+`make final`, `make views` and `make checks` have run to the end on the routed base (runs/signoff_route.rst).
+`make eco`, and so `make signoff` as a whole, have not yet run on it.
 
 ## Layout of the repository
 
@@ -91,15 +95,18 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 
 ## Open items
 
-Every miss that a sign-off run or an own script has measured stands in signoff/pending with its figure. The full
-sign-off run waits for a routed database. The work in hand, in order:
+Every miss that a sign-off run or an own script has measured stands in signoff/pending with its figure. The work
+in hand, in order:
 
-- detailed routing: 45,380 violations after the first iteration, three quarters on M2 (runs/full_route.rst); the
-  next run starts from the tree with 0.55 and 0.45 of layer adjustment on M2 and M3;
+- a repair stage on the routed database for the last timing misses: setup -5.6 ps on 2 endpoints, hold -9.0 ps on
+  10, and 70 pins over the slew limit at SS, mostly clock-gate enables and scan enables;
+- the grid's via stacks from M5 to M8, which break M6.W.2 and V7.M7.EN.1 in the DRC deck (flow/pdn.tcl);
+- static drop of 3.84% on VDD and 4.20% on VSS against 2%, worst at the east accumulator columns, beyond the
+  last VDD bump column;
+- the ECO corridor: detailed routing leaves 163 of its 600 held tracks clear (tools/corridor_tracks.py), since
+  cells under the band reach M5 through M4 landings;
 - lane placement: each lane sits 10 to 110 um from its macro column and the egress unit fills the middle of the
-  slices (runs/lane_placement.rst, design review DR-29); slice regions diverge in this placer, so the lanes are
-  to be placed into their slices by script;
-- port registers at 64.6 ps from their mean clock arrival at SS, against 62.5 ps;
+  slices (runs/lane_placement.rst, runs/lane_seeding.rst, design review DR-29);
 - the own host's 4-beat BF16 result latency of 10 cycles (design review DR-16);
-- the full sign-off run, the views and the project's checks on the final netlist, then the change-order revision on
-  the routed base (`make eco`, its own sign-off configuration signoff/cancan_cre_eco.toml).
+- the change-order revision on the routed base (`make eco`, its own sign-off configuration
+  signoff/cancan_cre_eco.toml).
