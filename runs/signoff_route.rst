@@ -157,8 +157,14 @@ as estimates, so they are estimates too. Power on the workload is 145.4 mW.
 The clock check passes at the port registers (40.7 ps from the mean at SS, 41.8 ps at TT and 41.5 ps at FF, against
 62.5 ps, 0 of 1,766 over) but fails clock-pin slew at TT at one pin (66.8 ps against 60, u_egress/eg_data[165]).
 Exceptions, constrained and sdc pass. The run's verdict was SIGNOFF FAIL (23 passed; failed ir, drc, slack,
-clocks, electrical), since the pending list still held the rows of the last session when it started. The list
-now names every miss.
+clocks, electrical), since the pending list still held the rows of the last session when it started. With the
+list brought up to date, the same command on the same build (``--out build/signoff/full2``, without ``--record``)
+gave::
+
+    SIGNOFF OPEN cancan_cre (not signed off): 24 passed; open: ir, drc, slack, clocks, electrical;
+        not applicable: frozen, antenna, rebuilt, levels, faults
+
+The check ``record`` passed there against the figures of the first run.
 
 The project's own checks on the final database (``make checks``) pass but one: the reset simulation (14 passed),
 the Vt mix (SLVT 1.42% of 127,720 cells), the scan shift simulation of the final netlist (16 chains, 17,179

@@ -11,9 +11,8 @@ SRAM macros.
 
 **Status: not signed off.** RTL freeze is declared at commit 5c41638 (see below). The full design is routed
 with no router violation and streamed to GDS (runs/signoff_route.rst), and `signoff run signoff/cancan_cre.toml`
-has run on it in full: SIGNOFF FAIL, with 23 checks passed and ir, drc, slack, clocks and electrical failed
-(runs/signoff_route.rst). The run started before the pending list was brought up to date; every miss now stands
-in signoff/pending with its figure and cause. The
+has run on it in full: SIGNOFF OPEN, with 24 checks passed and ir, drc, slack, clocks and electrical open
+(runs/signoff_route.rst). Every miss stands in signoff/pending with its figure and cause. The
 change-order revision has its scripts and a trial on a tree database (runs/eco_trial.rst) but has not been built
 on the routed base. `LANES` is 8: the locked throughput targets need a whole FP32 beat reduced each cycle.
 
