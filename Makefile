@@ -156,15 +156,16 @@ scan-sim: $(STAMPS)/final.done
 	$(PYTHON) tools/scan_shift.py $(RESULTS)/6_final.v --work build/scan
 
 # ECO REVISION
-# The change order is a script on the base's routed database, run in a flow folder of its own. The flow's final
-# report then extracts and writes the ECO's final database, and its GDS is streamed as the base's is.
+# The change order is a script on the base's routed database, run in a flow folder of its own, and its detailed
+# route a second session with only the database loaded. The flow's final report then extracts and writes the
+# ECO's final database, and its GDS is streamed as the base's is.
 ECO := $(CURDIR)/build/eco
 ECO_STAMPS := $(ECO)/stamps
 ECO_RESULTS := $(ECO)/results/asap7/cancan_cre/eco
 ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO) FLOW_VARIANT=eco NUM_CORES=$(THREADS)
 SECTIONS_eco := ROUTE FINISH
-INPUTS_eco = flow/eco.tcl flow/final_rc.tcl constraints/eco.sdc
+INPUTS_eco = flow/eco.tcl flow/eco_route.tcl flow/final_rc.tcl constraints/eco.sdc
 
 $(ECO_STAMPS)/%.sum: FORCE
 	$(sum_inputs)
@@ -176,6 +177,7 @@ $(ECO_STAMPS)/eco.done: $(STAMPS)/final.done $(ECO_STAMPS)/eco.sum
 	cp $(WORK)/floorplan.mk $(ECO)/floorplan.mk
 	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' ECO_BASE=$(RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' do-6_report
 	$(ORFS_ECO) do-gds

@@ -134,7 +134,7 @@ foreach entry $south {
   }
 }
 puts "ECO: [llength $buffers] pt_out port buffers moved under their pins"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Moving a cell leaves its nets with the base's extracted parasitics, so they are estimated again here.
 foreach net [get_nets -of_objects [get_cells $buffers]] {
@@ -202,7 +202,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -234,38 +234,14 @@ foreach name [dict keys $rerouted] {
 }
 puts "ECO: [dict size $rerouted] nets to route again"
 
-# DETAILED ROUTE
-# On a routed block the router can stop with DRT-1231 on a pin of an untouched net next to a changed cell. Every
-# signal wire is then removed and the design is routed again from its guides, which kept slack within a few ps.
-set route_options [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1]
-if {[catch {detailed_route {*}$route_options} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  puts "ECO: $message, routing every signal net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route {*}$route_options
-}
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# ECO DATABASE
+# PLACED ECO DATABASE
+# Detailed routing runs in a session of its own with only the database loaded (flow/eco_route.tcl): a detailed
+# route here, with Liberty, both SPEFs and the global router's state loaded, grew past the machine's memory.
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
