@@ -21,7 +21,7 @@ cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 repair: $(STAMPS)/repair.done
-final: $(STAMPS)/final.done
+final: $(STAMPS)/gds.done
 
 # STAGE INPUTS
 # A stage is redone when the content of its inputs or of its sections of flow/config.mk changes.
@@ -114,12 +114,22 @@ $(STAMPS)/repair.done: $(STAMPS)/route.done $(STAMPS)/repair.sum
 
 $(STAMPS)/final.done: $(STAMPS)/repair.done $(STAMPS)/final.sum
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
+	touch $@
+
+# The GDS is streamed from the final DEF by KLayout, which draws a wire's points as one path. The router's covered
+# end stubs are dropped from the DEF first, so that the GDS holds the metal that the database holds (tools/def_stubs.py).
+SECTIONS_gds :=
+INPUTS_gds = tools/def_stubs.py
+
+$(STAMPS)/gds.done: $(STAMPS)/final.done $(STAMPS)/gds.sum
+	$(PYTHON) tools/def_stubs.py $(RESULTS)/6_final.def
+	$(PYTHON) tools/def_stubs.py $(RESULTS)/6_final.def --check
 	$(ORFS) do-gds
 	touch $@
 
 # The routed layout without supply nets, for the README.
 .PHONY: picture
-picture: $(STAMPS)/final.done
+picture: $(STAMPS)/gds.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_picture.tcl RUN_LOG_NAME_STEM=6_final_picture \
 	  OPENROAD_CMD='openroad -gui -exit -threads 8'
 	convert $(REPORTS)/6_final_layout.png -colors 64 -strip runs/signoff_route_layout.png
@@ -171,7 +181,7 @@ $(ECO_STAMPS)/%.sum: FORCE
 	$(sum_inputs)
 
 .PHONY: eco eco-check
-eco: $(ECO_STAMPS)/eco.done
+eco: $(ECO_STAMPS)/gds.done
 
 $(ECO_STAMPS)/eco.done: $(STAMPS)/final.done $(ECO_STAMPS)/eco.sum
 	cp $(WORK)/floorplan.mk $(ECO)/floorplan.mk
@@ -180,6 +190,11 @@ $(ECO_STAMPS)/eco.done: $(STAMPS)/final.done $(ECO_STAMPS)/eco.sum
 	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' do-6_report
+	touch $@
+
+$(ECO_STAMPS)/gds.done: $(ECO_STAMPS)/eco.done $(ECO_STAMPS)/gds.sum
+	$(PYTHON) tools/def_stubs.py $(ECO_RESULTS)/6_final.def
+	$(PYTHON) tools/def_stubs.py $(ECO_RESULTS)/6_final.def --check
 	$(ORFS_ECO) do-gds
 	touch $@
 
@@ -234,11 +249,11 @@ endef
 .PHONY: views views-base views-eco views-check
 views: views-base views-eco
 
-views-base: $(STAMPS)/final.done
+views-base: $(STAMPS)/gds.done
 	$(call write_views,$(ORFS),$(RESULTS),cancan_cre,constraints/func.sdc)
 
 # The ECO's functional SDC carries the change order's budgets.
-views-eco: $(ECO_STAMPS)/eco.done
+views-eco: $(ECO_STAMPS)/gds.done
 	$(call write_views,$(ORFS_ECO),$(ECO_RESULTS),cancan_cre_eco,constraints/func.sdc constraints/eco.sdc)
 
 # Each Liberty and the LEF read back as a macro in a wrapper, against the block's own port arcs from the session

@@ -65,6 +65,17 @@ python3 tests/cases/break_vt.py $RESULTS/1_2_yosys.v build/ci/slvt.v > /dev/null
   && ! python3 tools/check_vt.py build/ci/slvt.v > build/ci/vt_broken.log 2>&1
 record "Vt mix check fails on a netlist a third SLVT" $?
 
+# COVERED END STUBS BEFORE STREAMING
+# Two stubs must be found and dropped; a long stub, a lone point and a stub under a via must stay.
+cp tests/cases/def_stubs.def build/ci/stubs.def
+! python3 tools/def_stubs.py build/ci/stubs.def --check > build/ci/stubs.log 2>&1 \
+  && grep -q "2 covered end stubs" build/ci/stubs.log \
+  && python3 tools/def_stubs.py build/ci/stubs.def >> build/ci/stubs.log 2>&1 \
+  && python3 tools/def_stubs.py build/ci/stubs.def --check >> build/ci/stubs.log 2>&1 \
+  && grep -q "( 1120 \* 0 )" build/ci/stubs.def && grep -q "( 3009 \* 0 )" build/ci/stubs.def \
+  && grep -q "( 4105 \* 0 ) VIA23" build/ci/stubs.def && ! grep -q "( 9117 \* 0 )" build/ci/stubs.def
+record "covered end stubs counted, dropped and counted again on a small DEF" $?
+
 printf '%s\n' "${results[@]}"
 failed=$(printf '%s\n' "${results[@]}" | grep -c '^FAIL')
 echo "$(( ${#results[@]} - failed )) passed, $failed failed"
