@@ -40,7 +40,7 @@ INPUTS_grt = flow/pre_grt.tcl flow/post_grt.tcl flow/route_pictures.tcl
 SECTIONS_route := ROUTE
 INPUTS_route = flow/pre_grt.tcl flow/post_grt.tcl
 SECTIONS_repair := REPAIR
-INPUTS_repair = flow/repair.tcl
+INPUTS_repair = flow/repair.tcl flow/repair_apply.tcl constraints/func.sdc constraints/clock.sdc constraints/ports.sdc
 SECTIONS_final := FINISH
 INPUTS_final = flow/final_rc.tcl
 
@@ -107,9 +107,11 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.sum
 	touch $@
 
 # The repair reads the routed database before fill and writes the one that the finish stage reads, so it can be
-# run again on its own. It swaps threshold-voltage flavours only and leaves every wire as routed.
+# run again on its own. It swaps threshold-voltage flavours only and leaves every wire as routed: the swaps are
+# chosen on extracted parasitics and applied in a second session that loads only the database.
 $(STAMPS)/repair.done: $(STAMPS)/route.done $(STAMPS)/repair.sum
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_apply.tcl RUN_LOG_NAME_STEM=5_5_repair_apply
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/repair.done $(STAMPS)/final.sum

@@ -1,44 +1,81 @@
 # Detailed routing of the change order, in a session with only the placed ECO database loaded.
 #
-# The flow's default search-and-repair strategy puts a 7-gcell worker on every tile of the die in its first
-# iteration, and each worker copies the existing wires of its box. On the routed base a batch of those workers grew
-# past the machine's memory (run record Change order on the routed base). Here the first pass is one incremental
-# pass (ripup mode INCR: only nets without wires are routed, old wires are obstacles) on workers of 3 gcells, whose
-# boxes hold about a fifth of the wiring each; the passes after it work only around violation markers (ripup mode
-# DRC). The arguments of drt::step_dr are size, offset, maze iterations, DRC cost, marker cost, fixed-shape cost,
-# marker decay, ripup mode (0 DRC, 3 INCR) and follow-guide; the repair rows are the router's own default rows 3
-# to 9.
+# Every detailed route of the routed block with its wires in place grew past the machine's memory: the flow's own
+# incremental route (34.5 GB and stopped), and one incremental pass on workers of 3 gcells (44 GB after 13 minutes
+# of its first pass, stopped), since each worker copies the routed nets of its area. Here every routed net is held
+# as special wiring instead: its shapes, exactly as the database draws them, become special wires that the router
+# takes as fixed metal, and its own wire is detached and kept. The router then sees only the nets that the change
+# order left without wires. Afterwards the special wires are removed and each held net gets its own wire back, so
+# no held wire or patch is rewritten. The held nets' route guides are dropped, since they are no longer needed.
 read_db $::env(RESULTS_DIR)/6_eco_placed.odb
 set block [ord::get_db_block]
 
 proc open_nets {block} {
   set open 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && [$net getWire] eq "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
       incr open
     }
   }
   return $open
 }
-puts "ECO route: [open_nets $block] nets without wires"
+set to_route [open_nets $block]
+puts "ECO route: $to_route nets without wires"
 
-detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-drt::step_dr 3 0 3 8 0 8 0.95 3 1
-puts "ECO route: [drt::detailed_route_num_drvs] violations after the incremental pass"
-set offsets {0 -2 -1 -3 -4 -5 -6 0 -2 -4 -1 -3 -5 -6 0 -2 -4 -1 -3 -5}
-foreach offset $offsets {
-  if {[drt::detailed_route_num_drvs] == 0} {
-    break
+# HELD NETS
+set held {}
+set boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
-  drt::step_dr 7 $offset 8 8 32 16 0.95 0 0
-  puts "ECO route: [drt::detailed_route_num_drvs] violations after a repair pass at offset $offset"
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set shape_of_path [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape_of_path]} {
+      set shape [odb::dbWirePathShape_shape_get $shape_of_path]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $shape_of_path]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+  }
+  $wire detach
+  $net setSpecial
+  # The router reads the guides of every net and stops (DRT-0218) on a special net's guides.
+  $net clearGuides
+  lappend held [list $net $wire]
 }
-drt::step_end
+puts "ECO route: [llength $held] routed nets held as $boxes special shapes"
+
+# DETAILED ROUTE OF THE CHANGED NETS
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "ECO route: $violations violations after detailed routing"
+
+# HELD NETS BACK
+foreach entry $held {
+  lassign $entry net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
 set left [open_nets $block]
-puts "ECO route: $left nets without wires after detailed routing"
+puts "ECO route: [llength $held] held nets restored, $left nets without wires"
 if {$left > 0} {
   error "ECO route: $left nets are not routed"
 }

@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
@@ -67,7 +72,45 @@ proc report_state {label} {
     [llength $leaves] $::env(REPAIR_CLOCK_SLEW)]
 }
 
+# Masters before the repair, for the list of swaps.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The swaps are written as a list and applied by flow/repair_apply.tcl to the routed database in a session of its
+# own. A database written from this session would lose the router's wire patches: extraction reorders every wire,
+# and the 146,973 M2 patches of the closure route were gone from the written database, which left tens of
+# thousands of V1 without their M2 end-cap in the GDS.
+proc write_swaps {masters_before} {
+  set out [open $::env(RESULTS_DIR)/5_4_repair_swaps.txt w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} {
+      error "REPAIR: $name was added; the repair only swaps masters"
+    }
+    if {[dict get $masters_before $name] ne $master} {
+      puts $out "$name $master"
+      incr count
+    }
+  }
+  close $out
+  puts "REPAIR: $count swaps written"
+}
+
 extract 5_4_repair_before
+
+# CONSTRAINTS
+# The sign-off SDC is read after the parasitics, as sign-off reads it, so that the port budgets' reference pin is
+# chosen on the extracted routed tree. The SDC that the flow wrote at the tree stage held the pin chosen then: on
+# the closure route sign-off found in_data[3] 2.7 ps short of hold at FF, an endpoint that the repair had seen
+# with more than its 5 ps margin.
+set ::clock_tree_built 1
+read_sdc [file normalize constraints/func.sdc]
+set_propagated_clock [all_clocks]
+
 report_state before
 
 # NOTHING TO REPAIR
@@ -75,7 +118,7 @@ lassign [clock_leaves $::env(REPAIR_CLOCK_SLEW)] worst leaves
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0 && [llength $leaves] == 0} {
   puts "REPAIR: nothing to repair, the routed database is passed on"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  write_swaps $masters_before
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
@@ -178,8 +221,8 @@ set faster [swap_for slack_max 1 $::env(REPAIR_SETUP_MARGIN) slack_min $::env(RE
 set slower [swap_for slack_min -1 $::env(REPAIR_HOLD_MARGIN) slack_max $::env(REPAIR_HOLD_SETUP_GUARD) hold]
 puts "REPAIR: $faster cells swapped to a faster flavour for setup, $slower to a slower one for hold"
 
-# REPAIRED DATABASE
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# LIST OF SWAPS
+write_swaps $masters_before
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 extract 5_4_repair_after
