@@ -54,16 +54,61 @@ foreach net [$block getNets] {
   }
   $wire detach
   $net setSpecial
-  # The router reads the guides of every net and stops (DRT-0218) on a special net's guides.
+  # The router reads the guides of every net and stops (DRT-0218) on a special net's guides. They are kept aside
+  # for a held net that has to be routed again below.
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
   $net clearGuides
-  lappend held [list $net $wire]
+  lappend held [list $net $wire $guides]
 }
 puts "ECO route: [llength $held] routed nets held as $boxes special shapes"
 
 # DETAILED ROUTE OF THE CHANGED NETS
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# On the first final base the router came down to 5 to 7 violations after ten iterations and stayed there, since
+# it cannot move held metal. So it stops after 20 iterations, and every held net named in a violation that is left
+# is released (its special shapes and its old wire removed, its guides put back) and routed again with the
+# changed nets, as after DRT-1231.
+proc release {entry} {
+  lassign $entry net wire guides
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  odb::dbWire_destroy $wire
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested
+    odb::dbGuide_create $net $layer $via_layer $box $congested
+  }
+}
+set report $::env(REPORTS_DIR)/6_eco_drc.rpt
+detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "ECO route: $violations violations after detailed routing"
+set released 0
+if {$violations > 0} {
+  set named {}
+  set in [open $report]
+  foreach {_ name} [regexp -all -inline {net:(\S+)} [read $in]] {
+    dict set named $name 1
+  }
+  close $in
+  set kept {}
+  foreach entry $held {
+    if {[dict exists $named [[lindex $entry 0] getName]]} {
+      release $entry
+      incr released
+    } else {
+      lappend kept $entry
+    }
+  }
+  set held $kept
+  puts "ECO route: $released held nets named in the violations released and routed again"
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "ECO route: $violations violations after the second detailed route"
+}
 
 # HELD NETS BACK
 foreach entry $held {
@@ -75,7 +120,7 @@ foreach entry $held {
   $wire attach $net
 }
 set left [open_nets $block]
-puts "ECO route: [llength $held] held nets restored, $left nets without wires"
+puts "ECO route: [llength $held] held nets restored, $released routed again, $left nets without wires"
 if {$left > 0} {
   error "ECO route: $left nets are not routed"
 }

@@ -93,9 +93,10 @@ the obstructions also cover the pins of the base revision that lie inside the ba
 the obstructions leave the pin-access strip at the south edge free (a few um), and the band is raised to keep
 600 tracks.
 
-The route was not finished when this record was written (01:40), so the repair stage, finish, GDS and sign-off of
-the closure run have not run.
-
+The detailed route ended after its 64th iteration with 205 violations, all of this kind. They are shorts against
+obstructions, which are not drawn in the GDS; the wires themselves are the base's ``pt_out`` pin accesses, which
+the change order reroutes anyway (run record Change order on the routed base). The fix of the corridor for the
+next full run is recorded above; this route was taken on to finish and sign-off as it is.
 
 Pictures of the global route: runs/closure_route_grt_cells.png (cells; the corridor band at the bottom left is
 empty) and runs/closure_route_grt_congestion.png (routing use per tile, most tiles at 60 to 80%).
@@ -120,3 +121,51 @@ The stage swapped 18 cells to a faster flavour (setup endpoints under 5 ps: 14, 
 15 to a slower one (hold endpoints under 5 ps: 36, then 25 with no slower cell left). The worst slew pins are a
 hold buffer and its load (``hold51151`` into ``u_classifier/lk_eop``, 0.424 ns). These figures stand on a route
 with 205 shorts and have not been judged by sign-off.
+
+Finish and the first sign-off
+-----------------------------
+
+``make final`` then ran the finish and the GDS on this route (commit f1b27cc's flow), and ``signoff run
+signoff/cancan_cre.toml -j 8`` (signoff 1.6d, out build/signoff/closure, commit 4717d23) gave, before it was
+stopped in its last check (routing) once the causes below were known:
+
+========================= ===================================================================================
+Check                     Result
+========================= ===================================================================================
+lock, size, design,       PASS (bench 14/14, coverage 3/3, gatesim 22/22, equivalence 6/6, crossings 4/4,
+placement, bench, ...     mutants 2/2, macros, power, parasitics, corners, rtl, constrained, sdc)
+slack                     setup met at every corner; hold -2.7 ps at FF on ``in_data[3]`` into
+                          ``u_ingress/port_data[3]`` and -0.2 ps on one release-FIFO entry (2 of 37,785)
+ir                        PASS: the grid with M7 straps is under 2% on both rails
+electrical                slew at SS: 8 pins over 0.32 ns, worst 0.424 ns (``hold51151`` into
+                          ``u_classifier/lk_eop``); at TT: 2 pins, 0.3232 and 0.3209 ns
+clocks                    clock-pin slew at TT 82.7 ps against 60 on 27 of 18,044 pins; port-register skew
+                          72.0 ps at SS against 62.5 on one register (``u_passthrough/first_valid``)
+lvs                       ``gds/wires``: 17 wires of the database missing from the GDS
+drc                       M6.W.2 and V7.M7.EN.1 gone; new: V1.M2.EN.2 (32,737 markers), M3.S.6 (2,275),
+                          M2.S.6 (416), V1.S.3 (20), M2.S.2 (2)
+========================= ===================================================================================
+
+Three causes were found and fixed in the flow before the second sign-off:
+
+- **Wire patches lost in the repair stage.** The route (``5_2_route.odb``) holds 146,973 M2 patches that give
+  each V1 its M2 end-cap. The repair stage wrote its database from the session in which it had run extraction,
+  and extraction reorders every wire: the written database had no patch left, which the deck reads as
+  V1.M2.EN.2 at tens of thousands of V1 (its rule opens the M2 beyond each V1 by 2.5 nm, so a via pad's 5 nm
+  alone does not count), with the corner-spacing markers beside them. The old signoff route had its patches
+  and no such marker. The repair stage now writes a list of swaps, and ``flow/repair_apply.tcl`` applies it to
+  the routed database in a session that loads only the database (51 swaps; the written database is the same
+  size as the routed one, 240.6 MB, against 312.1 MB for the reordered one).
+- **Wires drawn short in the GDS.** The reordered wires ended with short stubs written as ``( 9120 * ) ( 9117 *
+  0 )``, which OpenDB draws segment by segment and KLayout as one path, 3 to 6 nm shorter (``gds/wires``, 17
+  places). ``tools/def_stubs.py`` drops such covered stubs from the DEF before streaming. With the patches kept,
+  the final DEF has none (0 dropped), so it stays as a guard.
+- **Port budgets against a stale reference pin.** The repair stage read the SDC that the flow had written at the
+  tree stage, in which the budgets' reference pin (``at_mean_arrival``) was the one chosen then; sign-off chooses
+  it again on the routed tree. The stage now reads constraints/func.sdc after the extracted parasitics, as
+  sign-off does, and then saw ``in_data[3]`` at -2.5 ps (sign-off: -2.7) and swapped its input buffer to RVT
+  (+0.6 ps). It swapped 33 cells for hold (was 15) and 18 for setup.
+
+The clock-pin slew and the port-register skew come from the tree (long leaf wires: a faster leaf flavour lowers a
+BUFx12f's own transition by about 8%, against the 27% needed), and the slew pins from wires; neither has a fix
+that keeps every wire, so both stand in signoff/pending.

@@ -72,3 +72,32 @@ SDC or SPEF), ends the incremental global route with ``-allow_congestion``, and 
 workers (``detailed_route -single_step_dr`` and ``drt::step_dr``, one incremental pass, then repair passes
 around violations only), watching memory at the first ``Completing`` line.
 
+
+Routing the change order: two more attempts
+-------------------------------------------
+
+Both ran on the ECO database placed from the closure route's first final database (``make eco``'s first part,
+commit 4717d23: 1,157 of 130,129 instances changed, 0.89% against the 3% cap; 285 buffers in 144 nets for slew
+and 220 hold buffers; setup +4.54 ps and hold +10.0 ps before routing, estimated; 2,028 nets to route again),
+each in a session that loaded only that database, with 8 threads.
+
+1. **One incremental pass on small workers** (``detailed_route -single_step_dr``, then ``drt::step_dr 3 0 3 8 0
+   8 0.95 3 1``: workers of 3 gcells, ripup mode INCR). Pin access and track assignment took 10 minutes at under
+   2 GB. The pass started at 4.4 GB and grew steadily, to 35 GB after 8 minutes and 44 GB after 13, with no end
+   in sight; it was stopped. Small workers do not bound the memory, so the growth is not only the batch of
+   retained workers that the notes above inferred.
+2. **Every routed net held as special wiring** (``flow/eco_route.tcl``). Each of the 129,600 routed nets had its
+   shapes, as the database draws them, copied into 2,440,137 special shapes, its wire detached and kept, and its
+   route guides dropped (the router stops with DRT-0218 on a special net's guides). The router then saw only
+   the 2,028 nets without wires, with the default strategy::
+
+       ECO route: 2028 nets without wires
+       ECO route: 129600 routed nets held as 2440137 special shapes
+       [INFO DRT-0199]   Number of violations = 1052.     (first iteration: 8.7 minutes, peak 29.4 GB)
+       ...   81, 29, 7, 7, 5, 5
+
+   It was stopped at that point to route the change order on the second final base instead; each later
+   iteration took a minute or two. The held nets get their own wires back after routing, so no held wire or
+   patch is rewritten.
+
+The second way is the change order's route from here on (``make eco``).
