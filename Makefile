@@ -134,7 +134,7 @@ $(STAMPS)/gds.done: $(STAMPS)/final.done $(STAMPS)/gds.sum
 picture: $(STAMPS)/gds.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_picture.tcl RUN_LOG_NAME_STEM=6_final_picture \
 	  OPENROAD_CMD='openroad -gui -exit -threads 8'
-	convert $(REPORTS)/6_final_layout.png -colors 64 -strip runs/signoff_route_layout.png
+	convert $(REPORTS)/6_final_layout.png -colors 64 -strip runs/closure_route_layout.png
 
 # OWN CHECKS
 RESULTS := $(WORK)/results/asap7/cancan_cre/base

@@ -179,24 +179,24 @@ block's straps as above. A chip-level grid between the bumps and the block's
 M9 pins adds its own drop to the block's, and the limit would then have to be
 divided between the two levels.
 
-The sign-off run of run record Signoff route measured these figures on the
-earlier grid (M8 and M9 straps of 1.6 um every 10.8 um, no M7 straps). They
-are estimates because the macros are taken at the specification's 4 mW for
-each 128x64 or 256x64 macro and 6 mW for each 256x128 macro. On the present
-grid the project's own analysis estimates 1.43% on VDD and 1.06% on VSS (run
-record Power grid with M7 straps); sign-off has not yet judged it:
+The sign-off run of run record Closure route (out build/signoff/closure2,
+commit c4e3c2f) measured these figures on the present grid (M7 straps, M8 and
+M9 straps of 1.8 um every 5.6 um). They are estimates because the macros are
+taken at the specification's 4 mW for each 128x64 or 256x64 macro and 6 mW for
+each 256x128 macro:
 
-==================== ================ ========================================= ==============
-Figure               Result           Where                                     Limit
-==================== ================ ========================================= ==============
-static drop, VDD     3.84% (26.9 mV)  accumulator macro of bank 1, column 3,    2% (open)
-                                      at (216.1, 75.8), east of the last VDD
-                                      bump column
-static drop, VSS     4.20% (29.4 mV)  accumulator macro of bank 0, column 2,    2% (open)
-                                      at (186.1, 30.6)
-power on the         145.4 mW                                                   none
-workload
-==================== ================ ========================================= ==============
+==================== ================ ==============
+Figure               Result           Limit
+==================== ================ ==============
+static drop, worst   1.04% (7.25 mV)  2%
+rail
+power on the         146.4 mW, of     none
+workload             which macros
+                     105.6 mW
+==================== ================ ==============
+
+The earlier grid (M8 and M9 straps of 1.6 um every 10.8 um, no M7 straps)
+had dropped 3.84% on VDD and 4.20% on VSS in run record Signoff route.
 
 Clock
 -----
@@ -208,53 +208,44 @@ clock is passed to or taken from the neighbours.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the ``clk`` pin. The constraints take this from
-``at_mean_arrival clk``, which names the register whose clock arrival is
-nearest the mean at every corner as the reference pin of every input and
-output delay. The SDC views of the Signoff route database carry these pins:
+``at_mean_arrival clk``, which names a register whose clock arrival is
+nearest the mean as the reference pin of every input and output delay. It is
+chosen again in each session, and sign-off times one corner a session, so the
+pin differs by corner. In the sign-off run of run record Closure route:
 
-====== ================================================
-Mode   Reference pin of every port delay
-====== ================================================
-func   ``g_lane[7].u_lane/previous_value[0]$_DFF_P_/CLK``
-shift  ``u_ingress/port_data[169]$_DFF_P_/CLK``
-====== ================================================
+====== ============================================================
+Corner Reference pin of every port delay, modes func and shift
+====== ============================================================
+SS     ``u_slot_table/g_entry[24].attributes[5]$_DFF_P_/CLK``
+TT     ``u_passthrough/pt_out_data[250]$_DFF_P_/CLK``
+FF     ``u_egress/g_release[2].entry[4]$_DFF_P_/CLK``
+====== ============================================================
 
 The budgets assume that the ingress sender's, the crossbar's and the
 neighbouring groups' registers are clocked at the same time as that pin, that
 is at the chip's arrival at ``clk`` plus the block's insertion delay. Any
 difference between the two is skew that the chip level takes from its own side
-of the budget. The sign-off run of run record Signoff route gives the mean
-register arrival, midway between early and late arrival with the 5% derate:
+of the budget. The same run gives the mean register arrival, midway between
+early and late arrival with the 5% derate:
 
 ====== ====================== =====================================
 Corner Mean register arrival  Port registers, farthest from the mean
 ====== ====================== =====================================
-SS     377.5 ps               40.7 ps
-TT     288.4 ps               41.8 ps
-FF     239.6 ps               41.5 ps
+SS     384.3 ps               72.0 ps
+TT     288.3 ps               68.8 ps
+FF     235.3 ps               67.7 ps
 ====== ====================== =====================================
 
-None of the 1,766 port registers is more than 62.5 ps (5% of the period) from
-the mean at any corner. ``tools/clock_report.tcl`` measures the tree without
-derates, with the extracted parasitics of the same database. In ``make checks``
-of run record Signoff route it put the port registers within 34.7 ps of their
-own mean at SS and 40.2 ps at FF. We ran it again on that database for the
-arrivals themselves, which exclude the scan ports and ``rst_n``:
+One of the 1,764 port registers, ``u_passthrough/first_valid``, is more than
+62.5 ps (5% of the period) from the mean, at every corner; it is an open item.
+The views' SDC carries the pin chosen in the session that wrote each view.
+``tools/clock_report.tcl`` (``make clock-report``) measures the tree without
+derates; its figures of run record Signoff route are for the earlier base
+and it has not been run on the closure route.
 
-====== ============================= ============================== ======================
-Corner Input port registers (885),   Output port registers (869),   All 1,754, min to max
-       mean                          mean
-====== ============================= ============================== ======================
-SS     356.9 ps                      370.8 ps                       329.1 to 398.0 ps
-FF     227.8 ps                      240.9 ps                       194.1 to 263.0 ps
-====== ============================= ============================== ======================
-
-The macros' clock pins lie 319.4 to 412.9 ps from ``clk`` at SS in the same
-report. The tree's loads at the macros come from their typical-only views, so
-those arrivals are estimates.
-
-One clock pin misses the slew limit. ``u_egress/eg_data[165]`` sees 66.8 ps
-at TT against 60 ps, and it is listed under open items.
+27 of the 18,044 register clock pins miss the slew limit at TT, the worst
+``u_egress/merge_data[99]`` at 82.7 ps against 60 ps; they are listed under open
+items.
 
 Reset and credit start-up
 -------------------------

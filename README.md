@@ -7,16 +7,21 @@ BF16 payloads (sum, max, min) in 64 accumulator slots across 8 lanes. A neighbou
 crosses the block north to south through two register stages. The block is flat, in ASAP7, at 800 MHz, with 19
 SRAM macros.
 
-![routed layout, supply nets hidden](runs/signoff_route_layout.png)
+![routed layout without wires: units in colour, lanes in two alternating colours around the 16 accumulator macro columns, the corridor empty at the bottom left](runs/closure_route_layout.png)
 
-**Status: not signed off.** The last full sign-off ran on the signoff route, the routed base of the RTL frozen at
-commit 5c41638: SIGNOFF OPEN, 24 checks passed, with ir, drc, slack, clocks and electrical open
-(runs/signoff_route.rst). The closure run rebuilds the base with the fixes for each of those misses
-(runs/closure_route.rst). It is placed (+22.3 ps of setup at SS) and globally routed with no overflow (-10.25 ps
-after repair). Its detailed route ran out of memory on 14 threads and, on 8, stalled at 210 violations, every one
-a base `pt_out` pin at the south edge whose access shorts the ECO corridor's M4 or M6 obstruction, so it has not
-been signed off. The change-order revision has been built up to its detailed route on the signoff route's database
-(0.61% of instances changed, budgets met before routing), which ran out of memory (runs/eco_routed_base.rst).
+The picture is the closure route's final database without wires (`make picture`, flow/final_picture.tcl): each
+unit in its own highlight colour, the lanes in two alternating colours around the 16 accumulator macro columns
+(right), the communicator-table macros at the top left, and the ECO corridor as the empty band at the bottom left.
+
+**Status: not signed off.** The last full sign-off ran on the closure route, the base rebuilt from synthesis with
+a fix for each miss of the previous routed base (runs/closure_route.rst, out build/signoff/closure2, commit
+c4e3c2f): 22 checks passed, with lvs, drc, ir and setup now met. What is left is on the pending list
+(signoff/pending) with its figure and cause: hold -0.16 ps on one scan shift path at FF, slew on 8 pins at SS
+(worst 0.424 ns) and 2 at TT, clock-pin slew at TT on 27 of 18,044 clock pins (worst 82.7 ps against 60), one
+port register 72 ps from the mean clock arrival (limit 62.5), and 207 router markers at the base's `pt_out` pin
+accesses inside the ECO corridor. The clock and slew misses come from the tree and from wires, which the repair
+stage, a swap of threshold-voltage flavours on the routed database, cannot change. The change-order revision is
+described under its own heading below.
 
 `LANES` is 8 because at 4 lanes a BF16 beat spans four rows and the result misses its 9-cycle bound (design
 review DR-9), and because a whole FP32 beat must be reduced each cycle to keep the beat rate.
@@ -38,33 +43,35 @@ lane queue (flow/floorplan_size.py keeps the frozen die).
 
 ## Targets and results
 
-Layout and timing figures are those of the last full sign-off, the signoff route (RTL 5c41638, its run recorded
-at commit 71c7f3e). Function figures are those of the current RTL with the lane queue, from
-`signoff run --only lock,design,bench,coverage,mutants` on commit 6dc8f20.
+Base figures are those of the closure route's full sign-off (`signoff run signoff/cancan_cre.toml`, out
+build/signoff/closure2, commit c4e3c2f; the RTL is that of commit 6dc8f20), or of the project's own scripts on the
+same database where the Run column says so. Change-order figures are from its own sign-off (see the change order
+below). Timing at SS, TT and FF is on extracted parasitics.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base (closure route) | Run |
 |---|---|---|---|
-| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup -5.6 ps on 2 endpoints at SS, hold -9.0 ps on 10 endpoints at FF, extracted (open) | signoff run, runs/signoff_route.rst |
-| Clock, mode shift | 10 ns | setup met; hold -9.0 ps at FF on the same 10 functional endpoints (open) | signoff run, runs/signoff_route.rst |
+| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +6.1 ps at SS; hold +11.4 ps at SS, +7.3 at TT, -0.16 ps at FF on one scan shift path (open) | signoff run |
+| Clock, mode shift | 10 ns | setup +5.43 ns; hold -0.16 ps at FF on the same path (open) | signoff run |
 | Uncertainty | setup 30 ps, hold 8 ps | in constraints/clock.sdc | |
-| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 40.7 ps at SS, 41.8 ps at TT, 41.5 ps at FF; 0 of 1,766 port registers over | signoff run |
-| Ingress beats per cycle | at least 0.98 | 1.000 | bench on 6dc8f20 |
-| Lookups per cycle | at least 0.98 | 1.000 | bench on 6dc8f20 |
-| FP32 elements per lane and cycle | at least 0.98 | 1.000 (8 per cycle at 8 lanes) | bench on 6dc8f20 |
-| Header latency | at most 6 cycles | 6 | bench on 6dc8f20 |
-| Result latency | at most 9 cycles | 9 (BF16, also an own host's forwarded 4-beat BF16 contribution), 8 (FP32, INT32) | bench on 6dc8f20; DR-16 in doc/design_review.rst |
-| Pass-through latency | exactly 2 cycles | 2 | bench on 6dc8f20 |
+| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 72.0 ps at SS, 68.8 at TT, 67.7 at FF at one register, u_passthrough/first_valid; 1 of 1,764 over (open) | signoff run |
+| Ingress beats per cycle | at least 0.98 | 1.000 | signoff run (bench) |
+| Lookups per cycle | at least 0.98 | 1.000 | signoff run (bench) |
+| FP32 elements per lane and cycle | at least 0.98 | 1.000 (8 per cycle at 8 lanes) | signoff run (bench) |
+| Header latency | at most 6 cycles | 6 | signoff run (bench) |
+| Result latency | at most 9 cycles | 9 (BF16, also an own host's forwarded 4-beat BF16 contribution), 8 (FP32, INT32) | signoff run (bench); DR-16 in doc/design_review.rst |
+| Pass-through latency | exactly 2 cycles | 2 | signoff run (bench) |
 | Outline | width 1.2 x height, 48% at start | 235.440 x 196.560 um die, 47.8% at start at freeze, 48.7% with the lane queue; frozen | runs/full_route.rst, runs/closure_route.rst |
-| Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7, none on M8 or M9; supply pins on M9 | tools/check_floorplan.py on the final database |
-| Vt mix | SLVT at most 25% of cells | 1.42% SLVT | tools/check_vt.py on the final database |
-| Power on the workload | no limit | 145.4 mW, an estimate (macros at the specification's 4 and 6 mW) | signoff run |
-| Clock-pin slew | at most 60 ps at TT | 66.8 ps at one of 17,181 clock pins (open) | signoff run |
-| Static IR drop | at most 2% per rail | 3.84% VDD, 4.20% VSS from the bump points, an estimate with the macros at 4 and 6 mW (open) | signoff run |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC: 317 M6.W.2 and 62 V7.M7.EN.1 markers at the grid's via stacks, classes that stock blocks lack (open); 0 router violations | signoff run |
-| Scan | 16 chains, a shift through every chain | 17,179 scan flops, 1,073 to 1,074 a chain; shift simulation of the final netlist passes on all 16 | make checks |
-| Coverage | 90% lines and branches | 100% of lines (615) and branches (248) | signoff run on 6dc8f20 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%); the same three survivors as before | signoff run on 6dc8f20 |
-| Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 103,230 synthesized, 127,720 routed (fill, taps and decap aside); 105,699 synthesized with the lane queue | signoff run, tools/check_vt.py, runs/closure_route.rst |
+| Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7 (1.018 m), none on M8 or M9; supply pins on M9 | signoff run, tools/check_floorplan.py |
+| Vt mix | SLVT at most 25% of cells | 1.17% SLVT | tools/check_vt.py on the final database (make vt-mix) |
+| Power on the workload | no limit | 146.4 mW, an estimate (macros at the specification's 4 and 6 mW: 105.6 mW) | signoff run |
+| Clock-pin slew | at most 60 ps at TT | 82.7 ps; 27 of 18,044 clock pins over (open) | signoff run |
+| Signal slew | at most 0.32 ns | 8 pins over at SS (worst 0.424 ns), 2 at TT (0.323 ns) (open) | signoff run |
+| Static IR drop | at most 2% per rail | 1.04% (7.25 mV) from the bump points, an estimate with the macros at 4 and 6 mW | signoff run |
+| DRC, LVS | no class of error beyond a stock block's | DRC: no marker outside the stock classes (96 of 480 windows); LVS passes; 207 router markers at the base's pt_out pin accesses inside the ECO corridor (open) | signoff run |
+| Scan | 16 chains, a shift through every chain | 18,042 scan flops, 1,127 to 1,128 a chain; see the checks record below for the shift simulation | tools/check_floorplan.py, make checks |
+| Coverage | 90% lines and branches | 100% of lines (615) and branches (248) | signoff run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%); three survivors | signoff run |
+| Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 105,680 synthesized, 130,110 placed (fill, taps and decap aside) | signoff run |
 
 Figures that rest on the macros' typical-only Liberty are estimates.
 
