@@ -389,3 +389,49 @@ netlist and gate-level simulation were left to the closure run.
      - low
      - The README names the closure run's RTL and figures.
      - README targets table
+
+Sign-off of the closure route
+-----------------------------
+
+The first full sign-off of the closure route (run record Closure route) found
+three faults of the flow, not of the RTL or the plan. Each is listed with the
+run that showed it fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - The repair stage wrote its database from the session in which it had
+       extracted parasitics. Extraction reorders every wire, and the router's
+       146,973 M2 patches were lost: 32,737 V1 without their M2 end-cap
+       (V1.M2.EN.2) and corner-spacing markers beside them in the deck's
+       windows, classes that stock blocks lack.
+     - high
+     - The stage writes a list of flavour swaps; ``flow/repair_apply.tcl``
+       applies it to the routed database with only the database loaded.
+     - sign-off drc on the second final database: no marker outside the
+       stock classes
+   * - DR-34
+     - The reordered wires ended in short stubs with an extension of 0, which
+       KLayout draws 3 to 6 nm shorter than OpenDB: 17 wires of the database
+       missing from the GDS.
+     - medium
+     - ``tools/def_stubs.py`` drops covered stubs from the DEF before it is
+       streamed (none are left once the patches are kept).
+     - sign-off lvs (gds/wires) passes; ``make ci`` runs the script on a
+       small DEF it must change
+   * - DR-35
+     - The repair stage timed the port budgets against the reference pin that
+       the flow's SDC had fixed at the tree stage. Sign-off chooses it again on
+       the routed tree, and found ``in_data[3]`` 2.7 ps short of hold at FF,
+       which the repair had seen with more than its margin.
+     - medium
+     - The stage reads constraints/func.sdc after the extracted parasitics, as
+       sign-off does; it then saw -2.5 ps and swapped the input buffer.
+     - sign-off slack: that endpoint met

@@ -68,7 +68,7 @@ below). Timing at SS, TT and FF is on extracted parasitics.
 | Signal slew | at most 0.32 ns | 8 pins over at SS (worst 0.424 ns), 2 at TT (0.323 ns) (open) | signoff run |
 | Static IR drop | at most 2% per rail | 1.04% (7.25 mV) from the bump points, an estimate with the macros at 4 and 6 mW | signoff run |
 | DRC, LVS | no class of error beyond a stock block's | DRC: no marker outside the stock classes (96 of 480 windows); LVS passes; 207 router markers at the base's pt_out pin accesses inside the ECO corridor (open) | signoff run |
-| Scan | 16 chains, a shift through every chain | 18,042 scan flops, 1,127 to 1,128 a chain; see the checks record below for the shift simulation | tools/check_floorplan.py, make checks |
+| Scan | 16 chains, a shift through every chain | 18,042 scan flops, 1,127 to 1,128 a chain; the shift simulation of the final netlist passes on all 16 (5,664 shift cycles) | make scan-sim, make floorplan-check |
 | Coverage | 90% lines and branches | 100% of lines (615) and branches (248) | signoff run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%); three survivors | signoff run |
 | Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 105,680 synthesized, 130,110 placed (fill, taps and decap aside) | signoff run |
