@@ -27,3 +27,5 @@ closure_route,cts,-4.95,-9.38,-32.35,,,,after the tree stage's repair; 639 hold 
 closure_route,global_route,-10.25,-92.94,5.30,0,,,new grid with M7 straps; 37.3% usage; -148.0 ps on 355 endpoints before repair; 29 minutes of repair
 closure_route,detailed_route,,,,,40094,,14 threads: 40094 violations after the first iteration; stopped by the kernel at 49 GB in the second; restarted on 8 threads
 closure_route,detailed_route,,,,,210,,8 threads and 24 GB swap; 40094 then 5665 4321 353 violations; stalled at 216 to 210 from the tenth iteration: pt_out pins at the south edge shorting the corridor's M4 and M6 obstructions
+closure_route,repair,6.14,0,-0.16,,,,51 flavour swaps (18 for setup; 33 for hold) chosen under constraints/func.sdc on extracted parasitics and applied in a database-only session; flow's own extraction
+closure_route,signoff,6.14,0,-0.16,,0,18109,signoff out closure2 on c4e3c2f: lvs drc ir and setup pass; open: hold on one scan path; slew 8 pins SS and 2 TT; clock-pin slew 82.7 ps; one port register 72 ps; 207 router markers at pt_out pins

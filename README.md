@@ -14,8 +14,10 @@ unit in its own highlight colour, the lanes in two alternating colours around th
 (right), the communicator-table macros at the top left, and the ECO corridor as the empty band at the bottom left.
 
 **Status: not signed off.** The last full sign-off ran on the closure route, the base rebuilt from synthesis with
-a fix for each miss of the previous routed base (runs/closure_route.rst, out build/signoff/closure2, commit
-c4e3c2f): 22 checks passed, with lvs, drc, ir and setup now met. What is left is on the pending list
+a fix for each miss of the previous routed base (runs/closure_route.rst): SIGNOFF OPEN, 24 checks passed, open
+routing, slack, clocks and electrical (`signoff run signoff/cancan_cre.toml`, out build/signoff/closure3, commit
+36a04e7; the same database as the run on c4e3c2f that the figures below come from). Lvs, drc, ir and setup are
+met. What is left is on the pending list
 (signoff/pending) with its figure and cause: hold -0.16 ps on one scan shift path at FF, slew on 8 pins at SS
 (worst 0.424 ns) and 2 at TT, clock-pin slew at TT on 27 of 18,044 clock pins (worst 82.7 ps against 60), one
 port register 72 ps from the mean clock arrival (limit 62.5), and 207 router markers at the base's `pt_out` pin
