@@ -177,7 +177,7 @@ ECO_RESULTS := $(ECO)/results/asap7/cancan_cre/eco
 ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO) FLOW_VARIANT=eco NUM_CORES=$(THREADS)
 SECTIONS_eco := ROUTE FINISH
-INPUTS_eco = flow/eco.tcl flow/eco_route.tcl flow/final_rc.tcl constraints/eco.sdc
+INPUTS_eco = flow/eco.tcl flow/eco_export.tcl flow/eco_route.tcl flow/final_rc.tcl constraints/eco.sdc
 
 $(ECO_STAMPS)/%.sum: FORCE
 	$(sum_inputs)
@@ -189,6 +189,7 @@ $(ECO_STAMPS)/eco.done: $(STAMPS)/final.done $(ECO_STAMPS)/eco.sum
 	cp $(WORK)/floorplan.mk $(ECO)/floorplan.mk
 	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' ECO_BASE=$(RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_export.tcl RUN_LOG_NAME_STEM=6_eco_export
 	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' do-6_report

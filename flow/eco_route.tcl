@@ -7,7 +7,15 @@
 # takes as fixed metal, and its own wire is detached and kept. The router then sees only the nets that the change
 # order left without wires. Afterwards the special wires are removed and each held net gets its own wire back, so
 # no held wire or patch is rewritten. The held nets' route guides are dropped, since they are no longer needed.
-read_db $::env(RESULTS_DIR)/6_eco_placed.odb
+# The database is read from the DEF and guides that flow/eco_export.tcl wrote: from the .odb, the router crashed in
+# writing its access points back after routing.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/6_eco_placed.def
+read_guides $::env(RESULTS_DIR)/6_eco_placed.guide
 set block [ord::get_db_block]
 
 proc open_nets {block} {
@@ -67,9 +75,12 @@ puts "ECO route: [llength $held] routed nets held as $boxes special shapes"
 
 # DETAILED ROUTE OF THE CHANGED NETS
 # On the first final base the router came down to 5 to 7 violations after ten iterations and stayed there, since
-# it cannot move held metal. So it stops after 20 iterations, and every held net named in a violation that is left
-# is released (its special shapes and its old wire removed, its guides put back) and routed again with the
-# changed nets, as after DRT-1231.
+# it cannot move held metal. So it stops after 12 iterations, and every held net named in a violation that is left
+# is released (its special shapes and its old wire removed) and routed again with the changed nets, as after
+# DRT-1231.
+# A released net gets one guide on every signal layer over the box of its pins, 2 um wider on each side: the
+# guides that the database kept for it come from the base's global route and the router found them not connected
+# to every pin (DRT-0218).
 proc release {entry} {
   lassign $entry net wire guides
   foreach swire [$net getSWires] {
@@ -77,13 +88,30 @@ proc release {entry} {
   }
   $net clearSpecial
   odb::dbWire_destroy $wire
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested
-    odb::dbGuide_create $net $layer $via_layer $box $congested
+  set block [$net getBlock]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set die [$block getDieArea]
+  set box [odb::new_Rect [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
+    [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
+  set tech [[$block getDb] getTech]
+  foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer $box 0
   }
 }
 set report $::env(REPORTS_DIR)/6_eco_drc.rpt
-detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $report -droute_end_iter 12 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "ECO route: $violations violations after detailed routing"
 set released 0
@@ -105,7 +133,7 @@ if {$violations > 0} {
   }
   set held $kept
   puts "ECO route: $released held nets named in the violations released and routed again"
-  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter 15 -verbose 1
   set violations [drt::detailed_route_num_drvs]
   puts "ECO route: $violations violations after the second detailed route"
 }
@@ -126,6 +154,9 @@ if {$left > 0} {
 }
 
 # FILL AND SUPPLIES
+# A database read from DEF has no global connection rules, so the supplies' are given here for the fill cells.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -84,22 +84,22 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan-target check, the reset simulation and the Vt mix, each also on a bad input that it must fail |
+| `make ci` | the test command: sign-off checks lock, design, bench, coverage and mutants; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan-target check, the reset simulation, the Vt mix and the DEF stub script, each also on a bad input that it must fail |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap and stitching, placement with timing repair |
-| `make final` | clock tree, routing, the repair stage (threshold-voltage swaps on the extracted routed database), fill and GDS |
+| `make final` | clock tree, routing, the repair stage (threshold-voltage swaps chosen on the extracted routed database and applied to it with only the database loaded), fill and GDS |
 | `make repair` | the repair stage alone, from the routed database before fill |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in build/views/, named `cancan_cre.*` and `cancan_cre_eco.*` |
 | `make views-check` | each Liberty view and the LEF read back as a macro, with the setup and clock-to-output arcs of twelve ports against the block's own timing |
-| `make eco` | the change-order revision, a script on the base's final database, into build/eco/ |
+| `make eco` | the change-order revision, a script on the base's final database, into build/eco/; its detailed route holds every untouched net as fixed metal and routes only the changed nets |
 | `make signoff` | every stage to GDS, the views, the ECO revision, `signoff run` on both revisions, and the project's own checks |
 | `make picture` | the routed layout's picture in runs/ |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, Vt mix, floorplan and scan targets, clock skew and insertion at each corner |
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
-`make final`, `make views` and `make checks` have run to the end on the routed base (runs/signoff_route.rst).
-`make eco`, and so `make signoff` as a whole, have not yet run on it. The views of both revisions and
-`make views-check` have run only on the previous routed base, which also stood in for the ECO's results
-(runs/views_readback.rst).
+On the closure route, `make final`, `make eco`, `make views`, `make picture` and the scan, reset, Vt-mix and
+floorplan checks have run to the end, each from the stage that changed (runs/closure_route.rst,
+runs/eco_routed_base.rst). `make signoff` has not run as one command from a clean checkout: a full rebuild takes
+about seven hours on this machine by the stage times of runs/closure_route.rst, longer than a working session.
 
 ## Layout of the repository
 
