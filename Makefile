@@ -208,19 +208,20 @@ eco-check: $(ECO_STAMPS)/eco.done
 	! openroad -python -exit tools/check_eco.py $(RESULTS)/6_final.odb $(ECO)/broken.odb
 
 # Worst slack on the changed interfaces at both corners: the base with its budgets and with the new ones, and the ECO.
+# Arguments: database, SPEF, SDCs, corner.
+define port_slack
+SLACK_DB=$(1) SLACK_SPEF=$(2) SLACK_SDC='$(3)' SLACK_CORNER=$(4) SLACK_LIBS='$(call corner_libs,$(4))' \
+  openroad -exit -no_init -threads 4 tools/port_slack.tcl
+endef
+
 .PHONY: eco-slack
 eco-slack: $(ECO_STAMPS)/eco.done
-	for corner in SS FF; do \
-	  SLACK_DB=$(RESULTS)/6_final.odb SLACK_SPEF=$(RESULTS)/6_final.spef SLACK_SDC=constraints/func.sdc \
-	    SLACK_CORNER=$$corner SLACK_LIBS='$(call corner_libs,$$corner)' \
-	    openroad -exit -no_init -threads 4 tools/port_slack.tcl || exit 1; \
-	  SLACK_DB=$(RESULTS)/6_final.odb SLACK_SPEF=$(RESULTS)/6_final.spef \
-	    SLACK_SDC='constraints/func.sdc constraints/eco.sdc' SLACK_CORNER=$$corner SLACK_LIBS='$(call corner_libs,$$corner)' \
-	    openroad -exit -no_init -threads 4 tools/port_slack.tcl || exit 1; \
-	  SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	    SLACK_SDC='constraints/func.sdc constraints/eco.sdc' SLACK_CORNER=$$corner SLACK_LIBS='$(call corner_libs,$$corner)' \
-	    openroad -exit -no_init -threads 4 tools/port_slack.tcl || exit 1; \
-	done
+	$(call port_slack,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,constraints/func.sdc,SS)
+	$(call port_slack,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,constraints/func.sdc constraints/eco.sdc,SS)
+	$(call port_slack,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,constraints/func.sdc constraints/eco.sdc,SS)
+	$(call port_slack,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,constraints/func.sdc,FF)
+	$(call port_slack,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,constraints/func.sdc constraints/eco.sdc,FF)
+	$(call port_slack,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,constraints/func.sdc constraints/eco.sdc,FF)
 
 # HAND-OFF VIEWS
 # Each revision's views are named for it. Liberty comes from one session for each corner, since with both corners

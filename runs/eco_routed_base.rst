@@ -101,3 +101,30 @@ each in a session that loaded only that database, with 8 threads.
    patch is rewritten.
 
 The second way is the change order's route from here on (``make eco``).
+
+Change order on the closure route
+---------------------------------
+
+``make eco`` on the closure route's final database (commit 36a04e7's flow, the base that sign-off judged OPEN):
+
+    ECO: 130129 instances without fill and taps, at most 3903 may change
+    ECO: 545 pt_out pins moved to x 2.00 to 117.72 um
+    ECO: 610 added, 2 resized, 545 moved, 0 removed: 1157 of 130129 instances (0.89%), cap 3903
+    ECO: 2030 nets to route again
+
+So 0.89% of the instances changed against the 3% cap: 285 buffers in 144 nets for slew on the moved ``pt_out``
+nets, 220 hold buffers, and the 545 port buffers moved under their pins. Before routing, with the moved nets
+estimated, setup was +4.54 ps and hold +10.0 ps.
+
+Three routes followed, each with every routed net held as fixed metal:
+
+1. From the placed ``.odb`` (commit 36a04e7): 1,051 violations after the first iteration, then 71, 33, 7 and 5 to
+   7 for the next 16 iterations. After its 20th iteration the router crashed in writing its access points back to
+   the database (``dbITerm::setAccessPoint`` in ``io::Writer::updateDbAccessPoints``, signal 11, 27 minutes in),
+   before any wire was written.
+2. From a database read from the placed database's DEF and a guide file (``flow/eco_export.tcl``), so that no
+   access point is stored beforehand: 1,068 violations after the first iteration, 13 after the 12th, of which 8
+   minimum-cut markers on two nets and 5 shorts between a changed net and a held one. The 5 held nets named in
+   them were released and routed again, but their guides, kept from the base's global route, did not reach every
+   pin (DRT-0218), and the script stopped.
+3. The same with each released net guided over its pins' box on every signal layer (this record's result below).

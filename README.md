@@ -121,21 +121,16 @@ about seven hours on this machine by the stage times of runs/closure_route.rst, 
 Every miss that a sign-off run or an own script has measured stands in signoff/pending with its figure. The work
 in hand, in order:
 
-- the corridor's obstructions must leave the pin-access strip of the south edge free: the closure run's detailed
-  route stalled at 210 shorts between them and the base's `pt_out` pins inside the band (runs/closure_route.rst);
-- the closure run's detailed route, repair stage, finish and sign-off. Its fixes for the
-  signoff route's misses are in place but not yet judged by `signoff run`: the one-hot current slot for the setup
-  miss, slew repairs aiming 20% under the limits, the grid with M7 straps (static drop 1.43% VDD and 1.06% VSS in
-  the project's own estimate, runs/power_grid.rst; no M6.W.2 or V7.M7.EN.1 on the grid's shapes), and the
-  corridor with no cell under it;
-- hold after detailed routing: the repair stage can only swap flavours, because an incremental detailed route of
-  the routed block outgrew the machine's 47 GB (runs/repair_stage.rst); on the signoff route the worst hold path
-  (-9.05 ps, into the release FIFO behind a gated clock 94 ps late) had no slower cell left;
-- the clock-pin slew, which the repair stage reports but cannot mend without new wires;
+- a full run of the base from the floorplan with the corridor's obstructions leaving the pin-access strip of the
+  south edge free, so that the base's `pt_out` pins route clean (207 router markers now, runs/closure_route.rst),
+  and with the tree built to the clock-pin slew limit (27 pins over at TT) and the one late port register; both
+  need new wires or a new tree, which the repair stage cannot give;
+- the signal slew at 8 pins (SS) and 2 (TT), and the hold miss of 0.16 ps on one scan shift path with no slower
+  cell left: a fix on the routed base needs new cells, which now has a route that fits the machine (the change
+  order's, below) but has not been applied to the base;
 - lane placement: each lane sits 10 to 110 um from its macro column and the egress unit fills the middle of the
   slices; four attempts (slice regions, slices moved west, lane seeding, the release FIFO fenced east) did not help
   (runs/lane_placement.rst, runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29);
-- the change-order revision: its detailed route on a routed base runs out of memory, so it needs a route of the
-  whole block from its guides or an incremental route that holds its memory (runs/eco_routed_base.rst); then its
-  sign-off, the slack table of the three changed interfaces, and the views of both revisions from real databases;
-- `make signoff` as one command from a clean checkout, and the release.
+- the change-order revision's sign-off, slack table and views as far as they are not given above;
+- `make signoff` as one command from a clean checkout, and the release. Release 1.0 has not been made: neither
+  revision is signed off.
