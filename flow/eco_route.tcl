@@ -62,81 +62,20 @@ foreach net [$block getNets] {
   }
   $wire detach
   $net setSpecial
-  # The router reads the guides of every net and stops (DRT-0218) on a special net's guides. They are kept aside
-  # for a held net that has to be routed again below.
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-  }
+  # The router reads the guides of every net and stops (DRT-0218) on a special net's guides.
   $net clearGuides
-  lappend held [list $net $wire $guides]
+  lappend held [list $net $wire]
 }
 puts "ECO route: [llength $held] routed nets held as $boxes special shapes"
 
 # DETAILED ROUTE OF THE CHANGED NETS
-# On the first final base the router came down to 5 to 7 violations after ten iterations and stayed there, since
-# it cannot move held metal. So it stops after 12 iterations, and every held net named in a violation that is left
-# is released (its special shapes and its old wire removed) and routed again with the changed nets, as after
-# DRT-1231.
-# A released net gets one guide on every signal layer over the box of its pins, 2 um wider on each side: the
-# guides that the database kept for it come from the base's global route and the router found them not connected
-# to every pin (DRT-0218).
-proc release {entry} {
-  lassign $entry net wire guides
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  odb::dbWire_destroy $wire
-  set block [$net getBlock]
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set x0 {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    if {$x0 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    }
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  set die [$block getDieArea]
-  set box [odb::new_Rect [expr {max([$die xMin], $x0 - $margin)}] [expr {max([$die yMin], $y0 - $margin)}] \
-    [expr {min([$die xMax], $x1 + $margin)}] [expr {min([$die yMax], $y1 + $margin)}]]
-  set tech [[$block getDb] getTech]
-  foreach name {M1 M2 M3 M4 M5 M6 M7} {
-    set layer [$tech findLayer $name]
-    odb::dbGuide_create $net $layer $layer $box 0
-  }
-}
+# On the closure base the router came down to 13 violations by its 12th iteration and stayed there, since it
+# cannot move held metal. Releasing the held nets named in them and routing again in the same session doubled the
+# session's memory (46 GB, stopped), so the route stops after 12 iterations and what is left is reported.
 set report $::env(REPORTS_DIR)/6_eco_drc.rpt
 detailed_route -output_drc $report -droute_end_iter 12 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "ECO route: $violations violations after detailed routing"
-set released 0
-if {$violations > 0} {
-  set named {}
-  set in [open $report]
-  foreach {_ name} [regexp -all -inline {net:(\S+)} [read $in]] {
-    dict set named $name 1
-  }
-  close $in
-  set kept {}
-  foreach entry $held {
-    if {[dict exists $named [[lindex $entry 0] getName]]} {
-      release $entry
-      incr released
-    } else {
-      lappend kept $entry
-    }
-  }
-  set held $kept
-  puts "ECO route: $released held nets named in the violations released and routed again"
-  detailed_route -output_drc $report -droute_end_iter 15 -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  puts "ECO route: $violations violations after the second detailed route"
-}
 
 # HELD NETS BACK
 foreach entry $held {
@@ -148,7 +87,7 @@ foreach entry $held {
   $wire attach $net
 }
 set left [open_nets $block]
-puts "ECO route: [llength $held] held nets restored, $released routed again, $left nets without wires"
+puts "ECO route: [llength $held] held nets restored, $left nets without wires"
 if {$left > 0} {
   error "ECO route: $left nets are not routed"
 }

@@ -127,4 +127,35 @@ Three routes followed, each with every routed net held as fixed metal:
    minimum-cut markers on two nets and 5 shorts between a changed net and a held one. The 5 held nets named in
    them were released and routed again, but their guides, kept from the base's global route, did not reach every
    pin (DRT-0218), and the script stopped.
-3. The same with each released net guided over its pins' box on every signal layer (this record's result below).
+3. The same with each released net guided over its pins' box on every signal layer (commit 9800296). The first
+   route repeated the second exactly (1,068 violations after its first iteration, 13 after its 12th, 25 minutes,
+   peak 32.0 GB). Two of the five released nets were still reported as not connected to their guides (DRT-0218,
+   with pins not covered), and the second route in the same session grew to 46 GB, the first route's data still
+   resident, and was stopped by the project's memory guard.
+
+Where the change order stands
+-----------------------------
+
+Holding the routed nets as fixed metal bounds the router to 32 GB and 25 minutes on this block, and the change
+order's own nets route down to 13 violations: 8 minimum-cut markers on two changed nets and 5 shorts between a
+changed net and a held one, which the router cannot move. ``flow/eco_route.tcl`` now stops after 12 iterations,
+gives the held nets their wires back, fills, writes the database and fails with the count; that end of the script
+has not run yet, since all three routes stopped before it. So the change order has no GDS, no sign-off and no
+extracted slack, and its views were not written. The next attempt releases the offending held nets in a session
+of its own (write the routed database first, then route the released nets with the rest held), and guides them
+from a fresh global route of those nets.
+
+The base's side of the slack table was measured (tools/port_slack.tcl through ``make eco-slack``'s commands, the
+closure route's final database and SPEF, worst slack in ps):
+
+======================== =============== =============== =============== ===============
+Interface                Base budgets,   Base budgets,   ECO budgets,    ECO budgets,
+                         setup SS        hold FF         setup SS        hold FF
+======================== =============== =============== =============== ===============
+ingress inputs           403.2           0.5             303.2           0.5
+egress outputs           483.7           39.9            383.7           39.9
+pass-through south pins  507.0           43.7            507.0           43.7
+======================== =============== =============== =============== ===============
+
+The change order's budgets take 100 ps from the ingress and egress setup slack, which the base meets with over
+300 ps to spare at SS. The ingress hold figure is the ``in_data[3]`` path that the repair stage mended.

@@ -152,3 +152,23 @@ Not run
 Views from the current base and from a change-order build, the GDS against the LEF, the LEF against a chip-level
 floorplan, and the fast corner and the ``shift`` SDC read alone into a timing session. The mode sessions ran once,
 before the change to the corner sessions, which does not touch them.
+
+Views of the closure route's base
+---------------------------------
+
+``make views-base`` wrote the base's views from the closure route's final database (commit 36a04e7's flow: GDS,
+netlist, LEF, Liberty and SPEF at the slow and the fast corner, SDC of both modes), and the base half of ``make
+views-check`` read each Liberty and the LEF back (the change order's views do not exist yet, see run record
+Change order on the routed base). The LEF has 22 ports, every pin with a Liberty port and none without. Against
+the block's own port figures from the session that wrote each model:
+
+================================ ============================= =============================
+Arc                              Slow                          Fast
+================================ ============================= =============================
+setup, 12 arcs at 6 input ports  equal (0.0 ps)                equal (0.0 ps)
+clock-to-output, 12 arcs at 5    Liberty 0.3 to 2.1 ps lower   Liberty 0.2 to 1.7 ps lower
+output ports                     (in_credit 504.9 / 505.3 ps)  (in_credit 310.1 / 310.4 ps)
+================================ ============================= =============================
+
+The largest differences are at ``pt_out_valid`` (2.1 and 1.7 ps) and ``eg_data[0]`` (1.4 and 1.2 ps). The
+Liberty carries the macros' typical-only timing where a path touches a macro, so it is an estimate there.
