@@ -23,7 +23,7 @@ met. What is left is on the pending list
 port register 72 ps from the mean clock arrival (limit 62.5), and 207 router markers at the base's `pt_out` pin
 accesses inside the ECO corridor. The clock and slew misses come from the tree and from wires, which the repair
 stage, a swap of threshold-voltage flavours on the routed database, cannot change. The change-order revision is
-described under its own heading below.
+not built yet (see Change order below).
 
 `LANES` is 8 because at 4 lanes a BF16 beat spans four rows and the result misses its 9-cycle bound (design
 review DR-9), and because a whole FP32 beat must be reduced each cycle to keep the beat rate.
@@ -47,8 +47,8 @@ lane queue (flow/floorplan_size.py keeps the frozen die).
 
 Base figures are those of the closure route's full sign-off (`signoff run signoff/cancan_cre.toml`, out
 build/signoff/closure2, commit c4e3c2f; the RTL is that of commit 6dc8f20), or of the project's own scripts on the
-same database where the Run column says so. Change-order figures are from its own sign-off (see the change order
-below). Timing at SS, TT and FF is on extracted parasitics.
+same database where the Run column says so. The change-order revision has no figures of its own yet (see Change
+order below). Timing at SS, TT and FF is on extracted parasitics.
 
 | Target | Specification | Base (closure route) | Run |
 |---|---|---|---|
@@ -77,6 +77,27 @@ below). Timing at SS, TT and FF is on extracted parasitics.
 
 Figures that rest on the macros' typical-only Liberty are estimates.
 
+## Change order
+
+The change order moves the 545 `pt_out` pins to the west half of the south edge and sets the ingress input and
+egress output budgets to 550 ps in func. `make eco` runs it on the base's final database (flow/eco.tcl), routes
+the changed nets with every other net held as fixed metal (flow/eco_export.tcl, flow/eco_route.tcl), and streams
+its GDS. On the closure route it changed 1,157 of 130,129 instances (0.89%, cap 3%): 285 buffers for slew on the
+moved nets, 220 hold buffers and the 545 port buffers moved under their pins, with 2,030 nets to route again
+(runs/eco_routed_base.rst).
+
+**The change order is not built.** Its detailed route now fits the machine (32 GB, 25 minutes) but stops at 13
+violations that touch held metal; releasing those nets in the same session doubled the memory, and an earlier
+route from the `.odb` crashed in writing its access points back. So it has no GDS, sign-off, extracted slack or
+views yet. The base's side of the slack table on the three changed interfaces is measured (tools/port_slack.tcl on
+the closure route's final database and SPEF, worst slack in ps):
+
+| Interface | Base budgets: setup SS / hold FF | ECO budgets on the base: setup SS / hold FF |
+|---|---|---|
+| ingress inputs | 403.2 / 0.5 | 303.2 / 0.5 |
+| egress outputs | 483.7 / 39.9 | 383.7 / 39.9 |
+| pass-through south pins | 507.0 / 43.7 | 507.0 / 43.7 |
+
 ## Building and checking
 
 The project needs the machine's tools: OpenROAD-flow-scripts in `$FLOW_HOME` (OpenROAD, Yosys with read_slang),
@@ -96,10 +117,11 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, Vt mix, floorplan and scan targets, clock skew and insertion at each corner |
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
-On the closure route, `make final`, `make eco`, `make views`, `make picture` and the scan, reset, Vt-mix and
-floorplan checks have run to the end, each from the stage that changed (runs/closure_route.rst,
-runs/eco_routed_base.rst). `make signoff` has not run as one command from a clean checkout: a full rebuild takes
-about seven hours on this machine by the stage times of runs/closure_route.rst, longer than a working session.
+On the closure route, `make final`, `make views-base`, the base half of `make views-check`, `make picture` and
+the scan, reset, Vt-mix and floorplan checks have run to the end, each from the stage that changed
+(runs/closure_route.rst, runs/views_readback.rst); `make eco` has not (runs/eco_routed_base.rst). `make signoff`
+has not run as one command from a clean checkout: a full rebuild takes about seven hours on this machine by the
+stage times of runs/closure_route.rst, longer than a working session.
 
 ## Layout of the repository
 
@@ -131,6 +153,8 @@ in hand, in order:
 - lane placement: each lane sits 10 to 110 um from its macro column and the egress unit fills the middle of the
   slices; four attempts (slice regions, slices moved west, lane seeding, the release FIFO fenced east) did not help
   (runs/lane_placement.rst, runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29);
-- the change-order revision's sign-off, slack table and views as far as they are not given above;
+- the change-order revision: its route's last 13 violations (release the held nets named in them in a session of
+  its own, guided by a fresh global route), then its GDS, sign-off, the ECO column of the slack table and its
+  views;
 - `make signoff` as one command from a clean checkout, and the release. Release 1.0 has not been made: neither
   revision is signed off.
