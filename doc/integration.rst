@@ -351,31 +351,26 @@ Open items
 ----------
 
 These misses of the base revision stand in ``signoff/pending`` with their
-figures, from the sign-off run and the project's own checks of run record
-Signoff route. The ones that concern the chip level are the timing misses,
-the static drop and the clock-pin slew.
+figures, from the sign-off run of run record Closure route (SIGNOFF OPEN, out
+build/signoff/closure3). The ones that concern the chip level are the hold
+miss, the port register far from the mean clock arrival and the clock-pin
+slew.
 
-======================================= ======================================================
-Pending item                            Figure
-======================================= ======================================================
-``cancan_cre:slack:setup/func/SS``      -5.6 ps on 2 of 36,055 endpoints, a slot-table
-                                        clock-gate enable
-``cancan_cre:slack:hold/func/FF``,      -9.0 ps on 10 endpoints, slot table into the egress
-``cancan_cre:slack:hold/shift/FF``      release FIFO
-``cancan_cre:electrical:slew/*/SS``     70 pins over 0.32 ns, worst 0.371 ns
-``cancan_cre:electrical:slew/*/FF``     12 pins over 0.32 ns, worst 0.328 ns
-``cancan_cre:clocks:slew/*/TT``         66.8 ps against 60 ps at one of 17,181 clock pins
-``cancan_cre:ir:drop/VDD``              3.84% against 2% (estimate)
-``cancan_cre:ir:drop/VSS``              4.20% against 2% (estimate)
-``cancan_cre:drc:rule/M6.W.2``          317 markers at the grid's via stacks, in 96 of 480
-                                        windows
-``cancan_cre:drc:rule/V7.M7.EN.1``      62 markers at the same via stacks
-``bf16_own_host_result_latency``        10 cycles against 9 for an own host's forwarded and
-                                        completing 4-beat BF16 RD or RH contribution (DR-16)
-``lane_placement``                      lanes 10 to 110 um from their macro columns (DR-29)
-``eco_corridor_tracks``                 163 of the 600 held M4 and M6 tracks clear after
-                                        routing, against 550
-======================================= ======================================================
+============================================= ================================================
+Pending item                                  Figure
+============================================= ================================================
+``cancan_cre:slack:hold/func/FF``,            -0.16 ps on one scan shift path into a release
+``cancan_cre:slack:hold/shift/FF``            FIFO entry's SI
+``cancan_cre:electrical:slew/*/SS``           8 pins over 0.32 ns, worst 0.424 ns
+``cancan_cre:electrical:slew/*/TT``           2 pins over 0.32 ns, worst 0.323 ns
+``cancan_cre:clocks:slew/*/TT``               82.7 ps against 60 ps, 27 of 18,044 clock pins
+``cancan_cre:clocks:port_skew/func/*/clk``    ``u_passthrough/first_valid`` 72.0 ps from the
+                                              mean arrival at SS, against 62.5 ps
+``cancan_cre:routing:rules/Short/*``,         207 router markers at the base's ``pt_out``
+``cancan_cre:routing:rules/Lef58Cut...``      pin accesses inside the ECO corridor
+``lane_placement``                            lanes 10 to 110 um from their macro columns
+                                              (DR-29)
+============================================= ================================================
 
-The change-order revision still has to be built from the routed base and
-signed off with its own configuration.
+The change-order revision is not built yet: its detailed route stops at 13
+violations against held metal (run record Change order on the routed base).
