@@ -138,10 +138,11 @@ Where the change order stands
 
 Holding the routed nets as fixed metal bounds the router to 32 GB and 25 minutes on this block, and the change
 order's own nets route down to 13 violations: 8 minimum-cut markers on two changed nets and 5 shorts between a
-changed net and a held one, which the router cannot move. ``flow/eco_route.tcl`` now stops after 12 iterations,
-gives the held nets their wires back, fills, writes the database and fails with the count; that end of the script
-has not run yet, since all three routes stopped before it. So the change order has no GDS, no sign-off and no
-extracted slack, and its views were not written. The next attempt releases the offending held nets in a session
+changed net and a held one, which the router cannot move. ``flow/eco_route.tcl`` now stops after 12 iterations
+and gives the held nets their wires back. Its fourth run (commit 0d4fb3e) did so, with 13 violations again, and
+then found 165 nets without wires (2,030 before routing) and stopped before writing the database, as the script
+requires. Which nets they are, and why the router left them, was not looked at in this session. So the change
+order has no GDS, no sign-off and no extracted slack, and its views were not written. The next attempt releases the offending held nets in a session
 of its own (write the routed database first, then route the released nets with the rest held), and guides them
 from a fresh global route of those nets.
 

@@ -29,3 +29,5 @@ closure_route,detailed_route,,,,,40094,,14 threads: 40094 violations after the f
 closure_route,detailed_route,,,,,210,,8 threads and 24 GB swap; 40094 then 5665 4321 353 violations; stalled at 216 to 210 from the tenth iteration: pt_out pins at the south edge shorting the corridor's M4 and M6 obstructions
 closure_route,repair,6.14,0,-0.16,,,,51 flavour swaps (18 for setup; 33 for hold) chosen under constraints/func.sdc on extracted parasitics and applied in a database-only session; flow's own extraction
 closure_route,signoff,6.14,0,-0.16,,0,18109,signoff out closure2 on c4e3c2f: lvs drc ir and setup pass; open: hold on one scan path; slew 8 pins SS and 2 TT; clock-pin slew 82.7 ps; one port register 72 ps; 207 router markers at pt_out pins
+eco_closure,eco_place,4.54,0,10.0,,,,make eco on the closure route: 1157 of 130129 instances changed (0.89%); 2030 nets to route again; before routing with the moved nets estimated
+eco_closure,eco_route,,,,,13,,every routed net held as fixed metal; database read from DEF; 1068 violations after the first iteration and 13 after the 12th; 25 minutes; peak 32.0 GB; 165 changed nets left without wires and the script stopped before writing

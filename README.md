@@ -87,8 +87,9 @@ moved nets, 220 hold buffers and the 545 port buffers moved under their pins, wi
 (runs/eco_routed_base.rst).
 
 **The change order is not built.** Its detailed route now fits the machine (32 GB, 25 minutes) but stops at 13
-violations that touch held metal; releasing those nets in the same session doubled the memory, and an earlier
-route from the `.odb` crashed in writing its access points back. So it has no GDS, sign-off, extracted slack or
+violations that touch held metal and leaves 165 of the 2,030 changed nets without wires; releasing the held nets
+in the same session doubled the memory, and an earlier route from the `.odb` crashed in writing its access points
+back. So it has no GDS, sign-off, extracted slack or
 views yet. The base's side of the slack table on the three changed interfaces is measured (tools/port_slack.tcl on
 the closure route's final database and SPEF, worst slack in ps):
 
@@ -153,8 +154,8 @@ in hand, in order:
 - lane placement: each lane sits 10 to 110 um from its macro column and the egress unit fills the middle of the
   slices; four attempts (slice regions, slices moved west, lane seeding, the release FIFO fenced east) did not help
   (runs/lane_placement.rst, runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29);
-- the change-order revision: its route's last 13 violations (release the held nets named in them in a session of
-  its own, guided by a fresh global route), then its GDS, sign-off, the ECO column of the slack table and its
-  views;
+- the change-order revision: the 165 changed nets that its route left without wires, and its last 13 violations
+  (release the held nets named in them in a session of their own, guided by a fresh global route); then its GDS,
+  sign-off, the ECO column of the slack table and its views;
 - `make signoff` as one command from a clean checkout, and the release. Release 1.0 has not been made: neither
   revision is signed off.
