@@ -373,4 +373,5 @@ Pending item                                  Figure
 ============================================= ================================================
 
 The change-order revision is not built yet: its detailed route stops at 13
-violations against held metal (run record Change order on the routed base).
+violations against held metal and leaves 165 changed nets without wires (run
+record Change order on the routed base).
