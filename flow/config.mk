@@ -75,6 +75,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(REPO)/flow/pre_grt.tcl
 # The global-route repair runs in the hook, so that hold repair may use the HB delay cells.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/post_grt.tcl
+# The stock arguments of detailed routing (the platform sets none of the optional ones), with the router's markers
+# written after every iteration rather than every fifth: the rebuilt base left 39,957 markers after its first
+# iteration and took 3 hours in all, and its first iterations' markers show where that time goes.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 
 # REPAIR
 # Margins of the repair on the extracted routed database. The flow's extracted slack equalled sign-off's on the

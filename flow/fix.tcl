@@ -266,6 +266,90 @@ proc fix_hold {label} {
 }
 fix_hold "before the clock edits"
 
+# LEAF SPLIT
+# A leaf whose outlying pins have no leaf of the same root within reach is split: its buffer is cloned onto the same
+# input net, and the clone drives the pins nearer the worst pin than the buffer, from the centre of those pins. The
+# moved pins keep one buffer between them and the root, as before, so their arrival moves by the wire alone. On the
+# rebuilt base this was u_ccu/peers[107], the farthest of 9 sinks of a route_clk leaf 62 um from its buffer, with
+# no other route_clk leaf (64.3 ps at TT in sign-off, out rebuild).
+proc split_leaf {net target} {
+  set buffer [[$net getFirstOutput] getInst]
+  set home [center $buffer]
+  set input ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input [$iterm getNet]
+    }
+  }
+  set pins [register_clock_pins $net]
+  set worst_pin ""
+  set worst 0.0
+  foreach iterm $pins {
+    set slew [get_property [pin_of $iterm] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $iterm
+    }
+  }
+  if {$input eq "" || $worst_pin eq "" || [llength $pins] < 2} {
+    puts [format "FIX: clock leaf %s still at %.1f ps, left: no input or too few pins to split" [$net getName] $worst]
+    return
+  }
+  set far [center [$worst_pin getInst]]
+  set moved {}
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set here [center [$iterm getInst]]
+    if {[distance $here $far] < [distance $here $home]} {
+      lappend moved $iterm
+      incr x [lindex $here 0]
+      incr y [lindex $here 1]
+    }
+  }
+  if {[llength $moved] == [llength $pins]} {
+    puts [format "FIX: clock leaf %s still at %.1f ps, left: every pin lies nearer its worst pin" [$net getName] $worst]
+    return
+  }
+  set count [llength $moved]
+  set index [incr ::split_count]
+  set clone [odb::dbInst_create $::block [$buffer getMaster] clkbuf_fix_split_$index]
+  set split [odb::dbNet_create $::block clknet_fix_split_$index]
+  $split setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $split setNonDefaultRule [$net getNonDefaultRule]
+  }
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $split
+    }
+  }
+  $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $clone setPlacementStatus PLACED
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $split
+    dict set ::changed [[$iterm getInst] getName] 1
+  }
+  mark_inst $clone
+  dict set ::reroute [$net getName] 1
+  estimate_net [$input getName]
+  estimate_net [$net getName]
+  estimate_net [$split getName]
+  set after 0.0
+  foreach leaf [list $net $split] {
+    foreach iterm [register_clock_pins $leaf] {
+      set after [expr {max($after, [get_property [pin_of $iterm] slew_max])}]
+    }
+  }
+  puts [format "FIX: clock leaf %s split: %d of %d pins to %s at (%s, %s) um, worst slew %.1f to %.1f ps" \
+    [$net getName] $count [llength $pins] [$clone getName] [um [expr {$x / $count}]] [um [expr {$y / $count}]] \
+    $worst $after]
+}
+set split_count 0
+
 # CLOCK-PIN SLEW
 # A pin over the target that lies further from its leaf buffer than half again the median pin moves to the
 # nearest leaf of the same root within reach. Sizing a leaf buffer up and new buffers on slow data nets were tried
@@ -321,7 +405,7 @@ foreach name [dict keys $over_leaves] {
     set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
   }
   if {$worst > $target} {
-    puts [format "FIX: clock leaf %s still at %.1f ps, left" $name $worst]
+    split_leaf $net $target
   }
 }
 

@@ -172,7 +172,20 @@ proc swap_for {check step margin other guard label} {
       }
       set best ""
       set best_slack $guard
-      foreach cell [get_fanin -to $pin -flat -only_cells -levels 8] {
+      # The register that launches the endpoint's worst path is a candidate too, though registers are otherwise
+      # left alone: its clock-to-output lies on the path. The rebuilt base's last setup miss (-0.124 ps at
+      # g_lane[1].u_lane/result[15], out rebuild) had no logic cell left in its fan-in whose swap helped.
+      set launch ""
+      catch {
+        set path [find_timing_paths -to $pin -path_delay [expr {$check eq "slack_max" ? "max" : "min"}] \
+          -group_path_count 1]
+        set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+      }
+      set candidates [get_fanin -to $pin -flat -only_cells -levels 8]
+      if {$launch ne ""} {
+        lappend candidates [get_cells $launch]
+      }
+      foreach cell $candidates {
         set outputs [get_pins -of_objects $cell -filter "direction==output"]
         set output [lindex $outputs 0]
         if {[llength $outputs] != 1 || [get_property $output $check] >= $margin
@@ -180,7 +193,9 @@ proc swap_for {check step margin other guard label} {
           continue
         }
         set lib_cell [lindex [get_lib_cells -of_objects $cell] 0]
-        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [get_name $lib_cell]] || [flavour $lib_cell $step] eq ""
+        set register [regexp {^(DFF|SDF)} [get_name $lib_cell]]
+        if {($register && [get_full_name $cell] ne $launch) || [regexp {^(ICG|DHL|DLL|ASYNC)} [get_name $lib_cell]]
+            || [flavour $lib_cell $step] eq ""
             || [get_full_name $cell] in $tried || [llength [get_property $output clocks]] > 0} {
           continue
         }
