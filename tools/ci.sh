@@ -85,6 +85,14 @@ python3 tools/def_nets.py tests/cases/def_nets.def --nets tests/cases/def_nets.n
     --out build/ci/splice_missing.def >> build/ci/splice.log 2>&1
 record "routed nets' wiring written apart from a small DEF, and a missing net refused" $?
 
+# ROUTER MARKER SUMMARY
+# Three markers of two rules on two layers, VSS on two; a report with a line that the parser does not know fails.
+python3 tools/drt_markers.py tests/cases/drt_markers.rpt > build/ci/drt_markers.log 2>&1 \
+  && grep -q "^MARKERS 3 " build/ci/drt_markers.log && grep -q "^ *2  Metal Spacing on M3$" build/ci/drt_markers.log \
+  && grep -q "VSS 2, a 2, b 2" build/ci/drt_markers.log \
+  && ! python3 tools/drt_markers.py tests/cases/drt_markers_bad.rpt >> build/ci/drt_markers.log 2>&1
+record "router marker summary counted on a small report, and an unknown line refused" $?
+
 printf '%s\n' "${results[@]}"
 failed=$(printf '%s\n' "${results[@]}" | grep -c '^FAIL')
 echo "$(( ${#results[@]} - failed )) passed, $failed failed"
