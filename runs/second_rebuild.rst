@@ -70,3 +70,51 @@ database:
 - flow/fix.tcl's leaf split on ``clknet_leaf_16_u_ccu/route_clk``: 1 of its 8 pins (``u_ccu/peers[107]``) went
   to the clone at (16.28, 126.77) um; the leaf's worst clock-pin slew on placement estimates fell from 43.2 to
   19.8 ps; the moved pin's arrival was 472.0 ps against 465.2 ps for the pins left on the leaf.
+
+Synthesis to global routing
+---------------------------
+
+Each stage repeated the first rebuild's figures exactly, in far less time on a machine that nothing else shared
+(only the local CI run, during global routing's repair):
+
+================================== ============================== ==============================
+Stage                              First rebuild                  Second rebuild (start to end)
+================================== ============================== ==============================
+synthesis                          105,699 cells                  105,699 cells (03:14 to 03:18)
+placement                          111,842 cells at 52.7%,        the same (03:21 to 03:44)
+                                   setup +32.41 ps ideal clocks
+tree                               setup -4.95 ps, hold -32.35,   tree done at 03:55
+                                   26 minutes
+global route                       -23.81 ps / TNS -408.68,       the same, 1,253,137 um, the same
+                                   hold +9.98, 65 minutes         two leaves over 54 ps (peers[107]
+                                                                  74.4 ps); 37 minutes
+================================== ============================== ==============================
+
+Detailed route
+--------------
+
+Started at 04:33 on 14 threads and ended at 05:48 with no violation: 1 hour 10 minutes, pin access 3 minutes 51
+seconds, peak 47.8 GB, the swap file unused at the end. The router repeated the first rebuild's run marker for
+marker (39,957, 5,599, 4,133, 131 after iterations 0 to 3) and its 1,017,313 um of wire, and the antenna check
+found no violation. The first rebuild's two starts took 52 and 60 minutes for the first two iterations (11 and
+more hours of processor time) against 17 and 24 here (3 h 45 and 5 h 15 of processor time), so its 3 hours came
+from the machine it shared, not from the design.
+
+============ ============ ========== ======================= ==========
+Iteration    Violations   Minutes    Processor time (h:mm)   Peak (GB)
+============ ============ ========== ======================= ==========
+0            39,957       17.4       3:45                    44.9
+1            5,599        24.2       5:15                    47.8
+2            4,133        16.0       3:25                    47.8
+3            131          9.4        1:59                    47.8
+4 to 8       9 to 0       2.9        0:19                    47.8
+============ ============ ========== ======================= ==========
+
+The router's markers after iterations 1 to 3 (``python3 tools/drt_markers.py``, 20 um tiles):
+
+- after iteration 1: 5,599 markers, 2,859 on M2 and 1,884 on M3; the rules most met were M2 end-of-line keep-out
+  (1,842) and M3 spacing (1,193); a supply net is one side of 1,544 (VSS 1,183, VDD 361), mostly M3 spacing to
+  the grid's via stacks; no 20 um tile held more than 174 (x 20 to 40, y 40 to 60), so the markers are spread
+  over the die rather than in one crowded place;
+- after iteration 2: 4,133, VSS on 860 and VDD on 245;
+- after iteration 3: 131, VSS on 28 and VDD on 9.
