@@ -475,6 +475,20 @@ foreach iterm $pins {
     $arrival [get_property [pin_of $iterm] arrival_max_rise]]
 }
 
+# With no resizer edit before them (no hold endpoint in the first round), the clock edits above left the estimator
+# in a state that stopped the next insert_buffer (EST-0104, second rebuild). The parasitics are then set up again as
+# at the start: placement estimates, the repair's extracted SPEF over them, and each changed net estimated anew.
+if {$hold_count == 0 && [dict size $reroute] > 0} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_repair_after.spef
+  }
+  foreach name [dict keys $reroute] {
+    if {[$block findNet $name] ne "NULL"} {
+      estimate_net $name
+    }
+  }
+}
 fix_hold "after the clock edits"
 
 report_state "after the edits, changed nets estimated from placement"

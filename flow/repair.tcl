@@ -181,9 +181,11 @@ proc swap_for {check step margin other guard label} {
           -group_path_count 1]
         set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
       }
+      # The launching register comes first and is taken whenever it qualifies: among the fan-in, ordered by the
+      # other check's slack, it was never reached before the rounds ran out (second rebuild).
       set candidates [get_fanin -to $pin -flat -only_cells -levels 8]
       if {$launch ne ""} {
-        lappend candidates [get_cells $launch]
+        set candidates [concat [get_cells $launch] $candidates]
       }
       foreach cell $candidates {
         set outputs [get_pins -of_objects $cell -filter "direction==output"]
@@ -201,6 +203,9 @@ proc swap_for {check step margin other guard label} {
         }
         set best $cell
         set best_slack [get_property $output $other]
+        if {$register} {
+          break
+        }
       }
       if {$best eq ""} {
         continue

@@ -118,3 +118,41 @@ The router's markers after iterations 1 to 3 (``python3 tools/drt_markers.py``, 
   over the die rather than in one crowded place;
 - after iteration 2: 4,133, VSS on 860 and VDD on 245;
 - after iteration 3: 131, VSS on 28 and VDD on 9.
+
+Repair and fix stages, first run
+--------------------------------
+
+``make final`` went on at 06:07 (a waiter meant to start it when ``make route`` ended matched its own command line
+and waited 15 minutes for nothing).
+
+The repair stage (flow/repair.tcl, 12 minutes) started from the first rebuild's figures, setup -0.12 ps (TNS
+-38.00 ps) and hold +2.70 ps at the same endpoints, and made 25 swaps: 5 faster for setup, as in the first
+rebuild (the slot table's entry clock-gate enables from -12.1 to +0.9 ps by ``place27266`` to SLVT), and 20
+slower for hold, each of them now a launching register (SDFHx1, LVT to RVT), which took 20 endpoints under 5 ps to
+between 4.6 and 15.3 ps. The setup endpoint at ``g_lane[1].u_lane/result[15]`` stayed at -0.12 ps: its three
+tries, one a round, were buffers and an AND gate of its fan-in, each undone, and the rounds then ended with nothing
+kept, so its launching register, last in the list ordered by hold slack, was never tried. The launching register
+now comes first and is taken whenever it qualifies.
+
+The fix stage found no hold endpoint under 2 ps before its clock edits, split the ``route_clk`` leaf (1 of 8 pins,
+``u_ccu/peers[107]``, to the clone; 71.2 to 19.8 ps on the estimates), moved ``u_passthrough/first_valid`` to a
+nearer leaf for port skew as in the first rebuild, then stopped at the next delay cell on EST-0104 ("inconsistent
+parasitics state"): with no resizer edit before the clock edits, the estimator does not follow them. The stage now
+sets its parasitics up again after the clock edits when the first hold round changed nothing (placement estimates,
+the repair's SPEF over them, the changed nets estimated anew). Both stages ran again from the repair.
+
+Repair and fix stages, second run
+---------------------------------
+
+The repair stage (started 06:20) took the launching register first: ``g_lane[1].u_lane/x1_contribution[25]``
+(SDFHx1, LVT to SLVT) took ``result[15]`` from -0.1 to +4.3 ps, and two more of the same lane's launching
+registers, ``x1_contribution[23]`` and ``[29]``, took it to +5.5 ps, over the stage's 5 ps margin; 7 swaps for
+setup and the same 20 for hold. After the repair, on its extracted parasitics at SS and FF: setup +5.46 ps (TNS
+0), hold +2.70 ps, the X2 loop +13.7 ps.
+
+The fix stage found no hold endpoint under 2 ps, split the ``route_clk`` leaf (``u_ccu/peers[107]`` to
+``clkbuf_fix_split_1`` at (16.28, 126.77) um, 71.2 to 19.8 ps on the estimates), moved
+``u_passthrough/first_valid`` from ``clknet_leaf_49_clk_regs`` to ``clknet_leaf_10_clk_regs`` (arrival 478.7 to
+433.9 ps against the port registers' mean of 417.5 ps), set its parasitics up again, and then put one delay cell
+at ``u_ccu/peers[219]`` SI (1.6 to 17.1 ps). Worst register clock-pin slew after the edits, on the estimates:
+54.9 ps at ``u_egress/eg_valid``. 4 instances changed and 7 nets to route again.
