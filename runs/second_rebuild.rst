@@ -156,3 +156,43 @@ The fix stage found no hold endpoint under 2 ps, split the ``route_clk`` leaf (`
 433.9 ps against the port registers' mean of 417.5 ps), set its parasitics up again, and then put one delay cell
 at ``u_ccu/peers[219]`` SI (1.6 to 17.1 ps). Worst register clock-pin slew after the edits, on the estimates:
 54.9 ps at ``u_egress/eg_valid``. 4 instances changed and 7 nets to route again.
+
+The fix stage's route (every other net held, flow/eco_route.tcl) reported no violation. The route check's first
+round (flow/route_check.tcl) found 137 markers in the routed nets' boxes, 4 of them on routed nets; their 5 nets
+were released and routed again. The second round found 292 markers in the boxes, none on a routed net, and only
+reported. The finish stage's report (6_finish.rpt): setup +5.46 ps at SS, hold +2.05 ps at FF, fmax 803.5 MHz.
+The GDS was streamed at 06:51.
+
+Sign-off
+--------
+
+``signoff run signoff/cancan_cre.toml -j 7 --out build/signoff/rebuild2 --record`` on the second rebuild's GDS
+(flow of commit 66cbbf5, started 06:52, 40 minutes beside the change order's route): **SIGNOFF PASS**, 28 checks
+passed, with N/A for frozen (the base has no earlier revision), antenna, rebuilt, levels, faults and record. Its
+figures (report.json of that run, and runs/signoff.csv):
+
+================================ ==================================================
+Figure                           Out rebuild2
+================================ ==================================================
+Setup, func, SS / TT / FF        +5.458 / +338.6 / +470.9 ps
+Hold, func, SS / TT / FF         +11.9 / +8.2 / +2.05 ps
+Setup, shift                     +5.417 ns
+Clock-pin slew, worst            57.857 ps at TT (limit 60 ps)
+Port registers from the mean     28.35 ps at the worst corner (limit 62.5 ps)
+Clock latency at SS              384.7 ps
+Static IR drop                   1.035% (7.25 mV) on VDD, an estimate (macros typical only)
+Power on the workload            146.38 mW, an estimate
+DRC                              no marker outside the stock classes (131,074 stock markers)
+Router markers                   0
+rtl                              7 of 7 levels passed
+Placed cells, utilisation        129,958, 58.09%
+Wire length                      1,017,315 um
+Timed endpoints                  77,344
+Mutants                          29 of 30 (96.7%), 18 of 20 in control (90%)
+Coverage                         100% of lines and branches
+================================ ==================================================
+
+The signoff/pending rows of the base (SLACK and CLOCKS) had nothing left under them and were removed.
+
+``make eco`` started on this base at 06:52 and was in its route passes when the machine was shut down at about
+07:40; with it went the build cache, so the change order, its sign-off and the views were not made on this base.
