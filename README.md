@@ -14,27 +14,18 @@ unit in its own highlight colour, the lanes in two alternating colours around th
 (right), the communicator-table macros at the top left, and the ECO corridor as the empty band at the bottom left.
 The fixed base (below) has the same placement but for its 6 added delay cells.
 
-**Status: not signed off.** The base was rebuilt from synthesis (runs/rebuild.rst) and its full sign-off run
-(`signoff run signoff/cancan_cre.toml`, out build/signoff/rebuild, flow of commit fa4d8fc) ended SIGNOFF FAIL:
-23 checks passed; routing and electrical failed only on pending rows of the older fixed base that had nothing
-left under them, which are now removed; two real misses are left and stand in signoff/pending:
+**Status: the base revision is signed off; the change order is not.** The base was rebuilt a second time from
+synthesis with the repair stage's launching-register swaps and the fix stage's leaf split (runs/second_rebuild.rst),
+and its full sign-off run (`signoff run signoff/cancan_cre.toml`, out build/signoff/rebuild2, flow of commit
+66cbbf5) gave **SIGNOFF PASS**: 28 checks passed, setup +5.46 ps at SS, hold +2.05 ps at FF, clock-pin slew
+57.9 ps at TT, no routing marker, no DRC marker outside the stock classes, LVS clean, IR drop 1.035% (an
+estimate). The machine was shut down while the change order was routing on that base, and the build cache went
+with it; the base is being rebuilt from synthesis once more for the change order, its sign-off and the views
+(runs/third_rebuild.rst).
 
-- setup -0.124 ps at SS on one of 37,785 endpoints (`g_lane[1].u_lane/result[15]`); the repair stage took the
-  worst path from -14.56 ps to this and found no further flavour swap that helps;
-- clock-pin slew 64.3 ps at TT against 60 ps on one of 18,044 clock pins (`u_ccu/peers[107]`, the farthest sink
-  of a `route_clk` leaf).
-
-Met in that run: hold +2.6 ps at FF, no signal pin over the slew limit, no routing marker, drc (96 of 480 windows)
-and lvs, IR drop 1.035% on VDD and 0.80% on VSS (estimates), port registers within 28.4 ps of the mean clock
-arrival. The rtl check is open as before: it left the registers behind the 8 merged `x1_exponent_next[0]`
-registers unmatched (each lane's `x1_exponent_next[0]`, which synthesis merges with the equal
-`x1_exponent_prior[0]`); a `[[retimed]]` entry for them was tried and stopped the check, since its pattern
-matched no register (out build/signoff/rebuild_rtl), and was taken out again.
-
-The change order has not been rebuilt on the new base: `make eco` was started on it and had changed 1,518 of
-129,977 instances (1.17%) with 2,376 nets to route again, and was in its first route pass when this was
-written. Its figures below are those of the fixed base's change order (out build/signoff/eco, commit 19f3f1c),
-whose database no longer exists.
+The change order's figures below are those of the fixed base's change order (out build/signoff/eco, commit
+19f3f1c), whose database no longer exists; it failed on routing, drc and lvs, and its rows stand in
+signoff/pending. The release has not been made: the change order is not signed off.
 
 `LANES` is 8 because at 4 lanes a BF16 beat spans four rows and the result misses its 9-cycle bound (design
 review DR-9), and because a whole FP32 beat must be reduced each cycle to keep the beat rate.
@@ -56,18 +47,18 @@ lane queue (flow/floorplan_size.py keeps the frozen die).
 
 ## Targets and results
 
-Base figures are those of the rebuilt base's full sign-off (`signoff run signoff/cancan_cre.toml`, out
-build/signoff/rebuild, flow of commit fa4d8fc, RTL of commit 6dc8f20), or of the project's own scripts where the
-Run column says so. ECO figures are those of the fixed base's change-order revision (`signoff run
+Base figures are those of the second rebuild's full sign-off (`signoff run signoff/cancan_cre.toml`, out
+build/signoff/rebuild2, flow of commit 66cbbf5, RTL of commit 6dc8f20, SIGNOFF PASS), or of the project's own
+scripts on the first rebuilt base where the Run column says so. ECO figures are those of the fixed base's change-order revision (`signoff run
 signoff/cancan_cre_eco.toml`, out build/signoff/eco, commit 19f3f1c); it has not been rebuilt on the new base.
 Timing at SS, TT and FF is on extracted parasitics.
 
 | Target | Specification | Base | Change order | Run |
 |---|---|---|---|---|
-| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup -0.124 ps at SS on 1 endpoint (open); hold +11.3 ps at SS, +8.0 at TT, +2.6 at FF | setup +6.1 ps at SS; hold +14.5 ps at SS and TT, +3.9 at FF | signoff run |
-| Clock, mode shift | 10 ns | setup +5.42 ns; hold +2.6 ps at FF | setup +5.43 ns; hold +3.9 ps at FF | signoff run |
+| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +5.46 ps at SS, +338.6 at TT, +470.9 at FF; hold +11.9 ps at SS, +8.2 at TT, +2.05 at FF | setup +6.1 ps at SS; hold +14.5 ps at SS and TT, +3.9 at FF | signoff run |
+| Clock, mode shift | 10 ns | setup +5.42 ns; hold met at every corner | setup +5.43 ns; hold +3.9 ps at FF | signoff run |
 | Uncertainty | setup 30 ps, hold 8 ps | in constraints/clock.sdc | the same | |
-| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 26.3 ps at SS, 27.5 at TT, 28.4 at FF; none of 1,764 over | 38.5 ps at SS, 31.4 at TT, 31.9 at FF; none over | signoff run |
+| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 28.35 ps at the worst corner; none of 1,764 over | 38.5 ps at SS, 31.4 at TT, 31.9 at FF; none over | signoff run |
 | Ingress beats per cycle | at least 0.98 | 1.000 | the same RTL | signoff run (bench) |
 | Lookups per cycle | at least 0.98 | 1.000 | the same RTL | signoff run (bench) |
 | FP32 elements per lane and cycle | at least 0.98 | 1.000 (8 per cycle at 8 lanes) | the same RTL | signoff run (bench) |
@@ -78,15 +69,15 @@ Timing at SS, TT and FF is on extracted parasitics.
 | Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7 (1.017 m), none on M8 or M9; supply pins on M9 | signal wires on M2 to M7 (1.050 m), none on M8 or M9 | signoff run, tools/check_floorplan.py |
 | Vt mix | SLVT at most 25% of cells | 1.11% SLVT (1,446 cells) on the rebuilt base | not measured on this revision | tools/check_vt.py on the final database (make vt-mix) |
 | Power on the workload | no limit | 146.4 mW, an estimate (macros at the specification's 4 and 6 mW: 105.6 mW) | 146.6 mW, an estimate | signoff run |
-| Clock-pin slew | at most 60 ps at TT | 64.3 ps; 1 of 18,044 clock pins over, `u_ccu/peers[107]` (open) | 71.8 ps; 26 pins over, the base's tree (open) | signoff run |
+| Clock-pin slew | at most 60 ps at TT | 57.9 ps worst; none of 18,044 clock pins over | 71.8 ps; 26 pins over, the base's tree (open) | signoff run |
 | Signal slew | at most 0.32 ns | none over | 100 pins over at SS (worst 0.403 ns) on the moved `pt_out` nets, 2 at TT (open) | signoff run |
-| Static IR drop | at most 2% per rail | VDD 1.035% (7.25 mV), VSS 0.80% (5.6 mV) from the bump points, an estimate with the macros at 4 and 6 mW | 1.04% (7.25 mV), an estimate | signoff run |
-| DRC, LVS | no class of error beyond a stock block's | DRC: no marker outside the stock classes (96 of 480 windows); LVS passes; no routing marker | DRC: 43 markers of 3 classes outside the stock ones (M2.S.6, M3.S.6, M5.S.2); LVS: one short; 185 routing markers (failed) | signoff run |
+| Static IR drop | at most 2% per rail | 1.035% (7.25 mV) on the worst rail from the bump points, an estimate with the macros at 4 and 6 mW | 1.04% (7.25 mV), an estimate | signoff run |
+| DRC, LVS | no class of error beyond a stock block's | DRC: no marker outside the stock classes; LVS passes; no routing marker | DRC: 43 markers of 3 classes outside the stock ones (M2.S.6, M3.S.6, M5.S.2); LVS: one short; 185 routing markers (failed) | signoff run |
 | Changed instances | at most 3% | | 0.88% (1,151 of 130,135) | signoff run (goals), flow/eco.tcl |
 | Scan | 16 chains, a shift through every chain | 18,042 scan flops, 1,127 to 1,128 a chain; the shift simulation of the rebuilt base's final netlist passes on all 16 | chains as the base's (frozen logic); the shift simulation was not run on this revision | make scan-sim, make floorplan-check |
 | Coverage | 90% lines and branches | 100% of lines (615) and branches (248) | the same RTL | signoff run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%); three survivors | the same RTL | signoff run |
-| Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 105,680 synthesized, 129,958 placed | 130,720 placed | signoff run |
+| Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 105,680 synthesized, 129,958 placed (58.1% of the core) | 130,720 placed | signoff run |
 
 Figures that rest on the macros' typical-only Liberty are estimates.
 
@@ -139,12 +130,10 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 Detailed routing runs on 14 threads and needs about 48 GB (47.7 GB on the rebuilt base): give a machine of 47 GB a swap file of 24 GB first.
-On the rebuilt base, `make final` ran from synthesis (over two sessions, detailed routing restarted from the saved global route), with the fix stage's route-check rounds run by hand with the recipe's own macro after the check script was changed mid-stage (runs/rebuild.rst); the layout picture above is still the closure route's. On the fixed base, `make final` (from the repair stage on), `make eco`, `make views`, `make checks`, `make
-eco-check` and `make eco-slack` have run, each from the stage that changed (runs/fix_stage.rst,
-runs/eco_routed_base.rst). The change order's route was finished by hand with the recipe's own commands after
-its second pass had stopped on a fault that is now fixed (runs/eco_routed_base.rst). `make signoff` has not run
-as one command from a clean checkout: a full rebuild takes about seven hours on this machine by the stage times
-of runs/closure_route.rst, longer than a working session.
+On the second rebuild, `make final` ran from synthesis to GDS in one session, 3 h 37 min (03:14 to 06:51, detailed
+routing 70 minutes of it on 14 threads, runs/second_rebuild.rst); the repair and fix stages were run a second
+time from the repair after their scripts changed. `make signoff` has not run as one command from a clean
+checkout: the change order and the views were not finished on a base before this record.
 
 ## Layout of the repository
 
@@ -166,21 +155,12 @@ of runs/closure_route.rst, longer than a working session.
 Every miss that a sign-off run or an own script has measured stands in signoff/pending with its figure. The work
 in hand, in order:
 
-- the base's last two misses (out build/signoff/rebuild): setup -0.124 ps on `g_lane[1].u_lane/result[15]`, which
-  the repair's flavour swaps of logic cells did not move (a faster launching flop, which the repair does not swap,
-  is the next try), and the clock pin `u_ccu/peers[107]` at 64.3 ps at TT, the farthest sink of a leaf with no
-  nearer leaf of its clock;
-- the rtl check: the 8 merged `x1_exponent_next[0]` registers still need a `[[retimed]]` entry in the form that
-  the check reads (the first try matched no register, out build/signoff/rebuild_rtl), or a run with the machine
-  to itself, where it passed before (out fix2_rtl);
-- the change order on the rebuilt base (`make eco`, in its first route pass), its sign-off, `make eco-check` and
-  `make eco-slack`, and the views of both revisions;
-- the route check (flow/route_check.tcl, design review DR-39) now checks boxes around the routed nets and acts on
-  markers that name them. On the rebuilt base's fix stage it released 3 corner-spacing markers between routed and
-  held nets and the second round found none; sign-off then found no routing marker. The checker also reports
-  markers among untouched nets (82 in the fix stage's boxes) that sign-off's routing check does not;
+- the change order on the third rebuilt base (`make eco`), its sign-off, `make eco-check` and `make eco-slack`,
+  and the views of both revisions (runs/third_rebuild.rst); its route check rounds (flow/route_check.tcl, design
+  review DR-39) have not yet run on a change order, whose last sign-off (fixed base) failed on 185 routing
+  markers between routed and held nets, one short and 43 deck markers;
 - lane placement: each lane sits 10 to 110 um from its macro column and the egress unit fills the middle of the
   slices; four attempts (slice regions, slices moved west, lane seeding, the release FIFO fenced east) did not help
   (runs/lane_placement.rst, runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29);
-- `make signoff` as one command from a clean checkout, and the release. Release 1.0 has not been made: neither
-  revision is signed off.
+- `make signoff` as one command from a clean checkout, and the release. Release 1.0 has not been made: the change
+  order is not signed off.
