@@ -10,12 +10,16 @@ has the budgets of the specification, and the change-order revision
 ``pt_out`` pins to the west half of the south edge. Port behaviour is given in
 the interface specification.
 
-The block is not signed off. Every figure below names the run that measured
-it. The base's figures come from the fixed base (run records Closure route and
-Last fixes on the routed base) and its sign-off run (out build/signoff/fix3),
-the change order's from run record Change order on the routed base and its
-sign-off run (out build/signoff/eco). Figures that rest on the macros'
-typical-only Liberty views are marked as estimates.
+The base revision is signed off: its second rebuild's full sign-off run gave
+SIGNOFF PASS (out build/signoff/rebuild2, flow of commit 66cbbf5, run record
+Second rebuild of the base). The change-order revision is not signed off.
+Every figure below names the run that measured it. Where a figure comes from an
+earlier base (the fixed base, run records Closure route and Last fixes on the
+routed base, sign-off out build/signoff/fix3), it says so; the rebuilt bases
+keep its floorplan, pins, supply grid and tree settings. The change order's
+figures come from run record Change order on the routed base and its sign-off
+run (out build/signoff/eco). Figures that rest on the macros' typical-only
+Liberty views are marked as estimates.
 
 Views
 -----
@@ -362,25 +366,20 @@ hold; the cells do not invert.
 Open items
 ----------
 
-These misses stand in ``signoff/pending`` with their figures, from the last
-full sign-off runs of both revisions (out build/signoff/fix3 for the base and
-build/signoff/eco for the change order, both SIGNOFF FAIL). The ones that
-concern the chip level are the clock-pin slew and, in the change order, the
-slew of the moved ``pt_out`` nets and its layout markers.
+The base has no open sign-off item (out build/signoff/rebuild2, SIGNOFF
+PASS). These misses stand in ``signoff/pending`` with their figures: the change
+order's from its last full sign-off run (out build/signoff/eco, SIGNOFF FAIL, on
+the fixed base), and one of the project's own. The ones that concern the chip
+level are, in the change order, the slew of the moved ``pt_out`` nets and its
+layout markers.
 
 ================================================ ================================================
 Pending item                                     Figure
 ================================================ ================================================
-``cancan_cre:electrical:slew/*/SS`` and ``TT``   8 pins over 0.32 ns at SS (worst 0.424 ns), 2 at
-                                                 TT (0.323 ns), on two long nets
-``cancan_cre:clocks:slew/*/TT``                  71.8 ps against 60 ps on 26 of 18,044 clock pins
-                                                 (the lane-4 leaf and ``u_ccu/peers[107]``)
-``cancan_cre:routing:rules/*``                   9 markers: 3 corridor-obstruction shorts, 6
-                                                 spacing markers at three clock leaves
-``cancan_cre:rtl:*``                             the check's lowered effort on a shared machine;
-                                                 passed alone on the same database
 ``cancan_cre_eco:electrical:slew/*/*``           100 pins over 0.32 ns at SS (worst 0.403 ns) on
                                                  the moved ``pt_out`` nets
+``cancan_cre_eco:clocks:slew/*/TT``              the fixed base's tree, 71.8 ps against 60 ps on
+                                                 26 of 18,044 clock pins
 ``cancan_cre_eco:routing:*``, ``drc:*``,         185 routing markers, 43 deck markers and one short
 ``lvs:shorts``                                   (net32454 to results[68]) where the change
                                                  order's routed nets meet held ones (DR-39)
