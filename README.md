@@ -14,18 +14,20 @@ unit in its own highlight colour, the lanes in two alternating colours around th
 (right), the communicator-table macros at the top left, and the ECO corridor as the empty band at the bottom left.
 The fixed base (below) has the same placement but for its 6 added delay cells.
 
-**Status: the base revision is signed off; the change order is not.** The base was rebuilt a second time from
-synthesis with the repair stage's launching-register swaps and the fix stage's leaf split (runs/second_rebuild.rst),
-and its full sign-off run (`signoff run signoff/cancan_cre.toml`, out build/signoff/rebuild2, flow of commit
-66cbbf5) gave **SIGNOFF PASS**: 28 checks passed, setup +5.46 ps at SS, hold +2.05 ps at FF, clock-pin slew
-57.9 ps at TT, no routing marker, no DRC marker outside the stock classes, LVS clean, IR drop 1.035% (an
-estimate). The machine was shut down while the change order was routing on that base, and the build cache went
-with it; the base is being rebuilt from synthesis once more for the change order, its sign-off and the views
-(runs/third_rebuild.rst).
+**Status: the base revision is signed off; the change order is not.** The base was built from an empty build
+folder with `make final` (the repair and fix stages included) and its full sign-off run (`signoff run
+signoff/cancan_cre.toml`, out build/signoff/rebuild3, flow of commit 0aa2c89) gave **SIGNOFF PASS**: 28 checks
+passed, setup +5.46 ps at SS, hold +2.05 ps at FF, clock-pin slew 57.9 ps at TT, no routing marker, no DRC marker
+outside the stock classes in the windows judged, LVS clean, IR drop 1.035% on VDD and 0.80% on VSS (estimates).
+Its figures equal those of the second rebuild's sign-off (out rebuild2, flow of commit 66cbbf5) to the last
+digit (runs/third_rebuild.rst, runs/second_rebuild.rst).
 
-The change order's figures below are those of the fixed base's change order (out build/signoff/eco, commit
-19f3f1c), whose database no longer exists; it failed on routing, drc and lvs, and its rows stand in
-signoff/pending. The release has not been made: the change order is not signed off.
+The change order, built on that base by `make eco`, ended **SIGNOFF FAIL** (out build/signoff/eco3): timing at
+every corner, signal and clock-pin slew, IR, equivalence, the frozen limits and the 3% cap (1.27% of cells
+changed) passed; routing (216 markers and one M5 short), drc (53 corner-to-corner spacing markers) and lvs (the
+same short) failed, all where its routed nets meet nets that the held-net route kept as special wiring (design
+review DR-39). These rows stand in signoff/pending. The release has not been made: the change order is not signed
+off.
 
 `LANES` is 8 because at 4 lanes a BF16 beat spans four rows and the result misses its 9-cycle bound (design
 review DR-9), and because a whole FP32 beat must be reduced each cycle to keep the beat rate.
@@ -47,18 +49,18 @@ lane queue (flow/floorplan_size.py keeps the frozen die).
 
 ## Targets and results
 
-Base figures are those of the second rebuild's full sign-off (`signoff run signoff/cancan_cre.toml`, out
-build/signoff/rebuild2, flow of commit 66cbbf5, RTL of commit 6dc8f20, SIGNOFF PASS), or of the project's own
-scripts on the first rebuilt base where the Run column says so. ECO figures are those of the fixed base's change-order revision (`signoff run
-signoff/cancan_cre_eco.toml`, out build/signoff/eco, commit 19f3f1c); it has not been rebuilt on the new base.
-Timing at SS, TT and FF is on extracted parasitics.
+Base figures are those of the third rebuild's full sign-off (`signoff run signoff/cancan_cre.toml`, out
+build/signoff/rebuild3, flow of commit 0aa2c89, RTL of commit 6dc8f20, SIGNOFF PASS; the same figures as the
+second rebuild's, out rebuild2), or of the project's own scripts on that base where the Run column says so.
+Change-order figures are those of its sign-off on the same base (`signoff run signoff/cancan_cre_eco.toml`, out
+build/signoff/eco3, SIGNOFF FAIL). Timing at SS, TT and FF is on extracted parasitics.
 
 | Target | Specification | Base | Change order | Run |
 |---|---|---|---|---|
-| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +5.46 ps at SS, +338.6 at TT, +470.9 at FF; hold +11.9 ps at SS, +8.2 at TT, +2.05 at FF | setup +6.1 ps at SS; hold +14.5 ps at SS and TT, +3.9 at FF | signoff run |
-| Clock, mode shift | 10 ns | setup +5.42 ns; hold met at every corner | setup +5.43 ns; hold +3.9 ps at FF | signoff run |
+| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +5.46 ps at SS, +338.6 at TT, +470.9 at FF; hold +11.9 ps at SS, +8.2 at TT, +2.05 at FF | setup +5.65 ps at SS, +335.1 at TT, +469.2 at FF; hold +13.2 ps at SS, +11.9 at TT, +6.4 at FF | signoff run |
+| Clock, mode shift | 10 ns | setup +5.42 ns; hold met at every corner | setup +5.42 ns; hold +6.4 ps at FF | signoff run |
 | Uncertainty | setup 30 ps, hold 8 ps | in constraints/clock.sdc | the same | |
-| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 28.35 ps at the worst corner; none of 1,764 over | 38.5 ps at SS, 31.4 at TT, 31.9 at FF; none over | signoff run |
+| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 28.35 ps at the worst corner; none of 1,764 over | 27.2 ps at SS, 28.1 at TT, 29.0 at FF; none over | signoff run |
 | Ingress beats per cycle | at least 0.98 | 1.000 | the same RTL | signoff run (bench) |
 | Lookups per cycle | at least 0.98 | 1.000 | the same RTL | signoff run (bench) |
 | FP32 elements per lane and cycle | at least 0.98 | 1.000 (8 per cycle at 8 lanes) | the same RTL | signoff run (bench) |
@@ -66,18 +68,18 @@ Timing at SS, TT and FF is on extracted parasitics.
 | Result latency | at most 9 cycles | 9 (BF16, also an own host's forwarded 4-beat BF16 contribution), 8 (FP32, INT32) | the same RTL | signoff run (bench); DR-16 in doc/design_review.rst |
 | Pass-through latency | exactly 2 cycles | 2 | the same RTL | signoff run (bench) |
 | Outline | width 1.2 x height, 48% at start | 235.440 x 196.560 um die, 47.8% at start at freeze, 48.7% with the lane queue; frozen | the same outline | runs/full_route.rst, runs/closure_route.rst |
-| Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7 (1.017 m), none on M8 or M9; supply pins on M9 | signal wires on M2 to M7 (1.050 m), none on M8 or M9 | signoff run, tools/check_floorplan.py |
-| Vt mix | SLVT at most 25% of cells | 1.11% SLVT (1,446 cells) on the rebuilt base | not measured on this revision | tools/check_vt.py on the final database (make vt-mix) |
+| Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7 (1.017 m), none on M8 or M9; supply pins on M9 | signal wires on M2 to M7 (1.048 m), none on M8 or M9 | signoff run, tools/check_floorplan.py |
+| Vt mix | SLVT at most 25% of cells | 1.11% SLVT (1,449 cells) | not measured on this revision | tools/check_vt.py on the final database (make vt-mix) |
 | Power on the workload | no limit | 146.4 mW, an estimate (macros at the specification's 4 and 6 mW: 105.6 mW) | 146.6 mW, an estimate | signoff run |
-| Clock-pin slew | at most 60 ps at TT | 57.9 ps worst; none of 18,044 clock pins over | 71.8 ps; 26 pins over, the base's tree (open) | signoff run |
-| Signal slew | at most 0.32 ns | none over | 100 pins over at SS (worst 0.403 ns) on the moved `pt_out` nets, 2 at TT (open) | signoff run |
-| Static IR drop | at most 2% per rail | 1.035% (7.25 mV) on the worst rail from the bump points, an estimate with the macros at 4 and 6 mW | 1.04% (7.25 mV), an estimate | signoff run |
-| DRC, LVS | no class of error beyond a stock block's | DRC: no marker outside the stock classes; LVS passes; no routing marker | DRC: 43 markers of 3 classes outside the stock ones (M2.S.6, M3.S.6, M5.S.2); LVS: one short; 185 routing markers (failed) | signoff run |
-| Changed instances | at most 3% | | 0.88% (1,151 of 130,135) | signoff run (goals), flow/eco.tcl |
+| Clock-pin slew | at most 60 ps at TT | 57.9 ps worst; none of 18,044 clock pins over | 57.8 ps worst; none over | signoff run |
+| Signal slew | at most 0.32 ns | none over | none over (worst 0.281 ns at FF) | signoff run |
+| Static IR drop | at most 2% per rail | 1.035% (7.25 mV) on the worst rail from the bump points, an estimate with the macros at 4 and 6 mW | 1.035% (7.24 mV) on VDD, 0.80% on VSS, an estimate | signoff run |
+| DRC, LVS | no class of error beyond a stock block's | DRC: no marker outside the stock classes; LVS passes; no routing marker | DRC: 53 markers of 2 classes outside the stock ones (12 M2.S.6, 41 M3.S.6); LVS: one short; 216 routing markers and that short (failed, open) | signoff run |
+| Changed instances | at most 3% | | 1.27% by sign-off's count; 1,519 of 129,977 instances (1.17%) by flow/eco.tcl's, which leaves fill and taps out | signoff run (goals), flow/eco.tcl |
 | Scan | 16 chains, a shift through every chain | 18,042 scan flops, 1,127 to 1,128 a chain; the shift simulation of the rebuilt base's final netlist passes on all 16 | chains as the base's (frozen logic); the shift simulation was not run on this revision | make scan-sim, make floorplan-check |
 | Coverage | 90% lines and branches | 100% of lines (615) and branches (248) | the same RTL | signoff run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%); three survivors | the same RTL | signoff run |
-| Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 105,680 synthesized, 129,958 placed (58.1% of the core) | 130,720 placed | signoff run |
+| Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 105,680 synthesized, 129,958 placed (58.1% of the core) | 130,520 placed | signoff run |
 
 Figures that rest on the macros' typical-only Liberty are estimates.
 
@@ -89,24 +91,31 @@ the changed nets with every other net held as fixed metal in up to three passes 
 flow/eco_route.tcl), carries their wiring back into the placed database (flow/eco_splice.tcl), and streams its
 GDS. There is no RTL or test patch: the change order leaves the RTL as it is.
 
-On the fixed base it changed 1,151 of 130,135 instances (0.88%, cap 3%): 283 buffers for slew on the moved nets,
-220 hold buffers and the 545 port buffers moved under their pins, with 2,017 nets to route again
-(runs/eco_routed_base.rst). The router reported 5 violations after the first pass and none after the second.
-`make eco-check` finds all 18,193 flops, clock gates and macros in their base cell, place and orientation, and
-fails on a copy with one flop moved and one resized.
+On the third rebuilt base (runs/third_rebuild.rst, flow of commit 0aa2c89) it changed 1,519 of 129,977
+instances (1.17% by its own count, 1.27% by sign-off's, cap 3%): 562 added (slew buffers with 30% margin on the
+moved nets, and hold buffers), 412 resized and the 545 port buffers moved under their pins, with 2,375 nets to
+route again. The router reported 3 violations after the first pass and none after the second; the route check's
+first round found 319 markers on the routed nets and routed 421 nets again, and its second round left 249 for
+sign-off, which failed routing, drc and lvs on them (216 routing markers, 53 deck markers, one M5 short; out
+build/signoff/eco3). `make eco` took 94 minutes. `make eco-check` finds all 18,193 flops, clock gates and
+macros in their base cell, place and orientation, and fails on a copy with one flop moved and one resized.
+
+The held-net route cannot see a routed net's corner and end-of-line spacing to a held one (design review DR-39),
+and releasing the nets of its markers brings new markers against the nets still held. The next attempt is to
+route the change order on its database with every net regular, as a plain incremental detailed route that checks
+every rule; it has not been tried.
 
 Worst slack on the three changed interfaces (tools/port_slack.tcl through `make eco-slack`, on each revision's
-final database and SPEF; setup at SS, hold at FF, ps; base commit 1ee7265's database, change order on the same
-commit):
+final database and SPEF; setup at SS, hold at FF, ps; both databases from the flow of commit 0aa2c89):
 
 | Interface | Base, base budgets | Base, ECO budgets | Change order, ECO budgets |
 |---|---|---|---|
-| ingress inputs | 403.1 / 3.2 | 303.1 / 3.2 | 275.8 / 12.8 |
-| egress outputs | 483.7 / 39.9 | 383.7 / 39.9 | 383.7 / 39.8 |
-| pass-through south pins | 507.1 / 43.6 | 507.1 / 43.6 | 416.9 / 82.9 |
+| ingress inputs | 400.2 / 6.6 | 300.2 / 6.6 | 288.7 / 11.8 |
+| egress outputs | 486.8 / 34.2 | 386.8 / 34.2 | 388.9 / 35.2 |
+| pass-through south pins | 498.3 / 39.5 | 498.3 / 39.5 | 451.4 / 66.9 |
 
 The new budgets take 100 ps from the ingress and egress setup slack; moving the pass-through pins costs their
-paths 90 ps of setup at SS and adds hold slack.
+paths 47 ps of setup at SS and adds 27 ps of hold slack at FF.
 
 ## Building and checking
 
