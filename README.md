@@ -9,10 +9,10 @@ SRAM macros.
 
 ![routed layout without wires: units in colour, lanes in two alternating colours around the 16 accumulator macro columns, the corridor empty at the bottom left](runs/closure_route_layout.png)
 
-The picture is the closure route's final database without wires (`make picture`, flow/final_picture.tcl): each
-unit in its own highlight colour, the lanes in two alternating colours around the 16 accumulator macro columns
-(right), the communicator-table macros at the top left, and the ECO corridor as the empty band at the bottom left.
-The fixed base (below) has the same placement but for its 6 added delay cells.
+The picture is the third rebuilt base's final database without wires (`make picture`, flow/final_picture.tcl;
+the file keeps its older name): each unit in its own highlight colour, the lanes in two alternating colours
+around the 16 accumulator macro columns (right), the communicator-table macros at the top left, and the ECO
+corridor as the empty band at the bottom left.
 
 **Status: the base revision is signed off; the change order is not.** The base was built from an empty build
 folder with `make final` (the repair and fix stages included) and its full sign-off run (`signoff run
@@ -139,10 +139,11 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 Detailed routing runs on 14 threads and needs about 48 GB (47.7 GB on the rebuilt base): give a machine of 47 GB a swap file of 24 GB first.
-On the second rebuild, `make final` ran from synthesis to GDS in one session, 3 h 37 min (03:14 to 06:51, detailed
-routing 70 minutes of it on 14 threads, runs/second_rebuild.rst); the repair and fix stages were run a second
-time from the repair after their scripts changed. `make signoff` has not run as one command from a clean
-checkout: the change order and the views were not finished on a base before this record.
+On the third rebuild, `make final` ran from an empty build folder to GDS in 3 h 03 min (09:18 to 12:21, detailed
+routing 73 minutes of it on 14 threads), then the base's sign-off (32 minutes), `make checks`, `make views-base`,
+`make eco` (94 minutes, beside the sign-off), the change order's sign-off (about 30 minutes), `make eco-check`,
+`make eco-slack` and `make views-eco`, each as its own command on the same build folder (runs/third_rebuild.rst).
+`make signoff` has not run as one command; its recipe is these commands in this order.
 
 ## Layout of the repository
 
@@ -164,10 +165,9 @@ checkout: the change order and the views were not finished on a base before this
 Every miss that a sign-off run or an own script has measured stands in signoff/pending with its figure. The work
 in hand, in order:
 
-- the change order on the third rebuilt base (`make eco`), its sign-off, `make eco-check` and `make eco-slack`,
-  and the views of both revisions (runs/third_rebuild.rst); its route check rounds (flow/route_check.tcl, design
-  review DR-39) have not yet run on a change order, whose last sign-off (fixed base) failed on 185 routing
-  markers between routed and held nets, one short and 43 deck markers;
+- the change order's route (out build/signoff/eco3): 216 routing markers, 53 deck markers and one short where its
+  routed nets meet held ones (design review DR-39); the route check's two rounds left 249 markers on routed nets.
+  The next attempt is a plain incremental detailed route of the change order with every net regular;
 - lane placement: each lane sits 10 to 110 um from its macro column and the egress unit fills the middle of the
   slices; four attempts (slice regions, slices moved west, lane seeding, the release FIFO fenced east) did not help
   (runs/lane_placement.rst, runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29);
