@@ -75,3 +75,32 @@ The route check's rounds did not converge here as they did on the base's fix sta
 change order routes 2,375 nets among held ones, and a released held net comes back with new markers of its own
 against the nets held in the next round. The finish report of the change order: setup +5.65 ps at SS (TNS 0),
 fmax 803.6 MHz.
+
+Sign-off of the change order
+----------------------------
+
+``signoff run signoff/cancan_cre_eco.toml -j 12 --out build/signoff/eco3 --record`` (13:55 to about 14:25):
+**SIGNOFF FAIL**, 24 passed; failed routing, clocks and electrical, open drc and lvs. Clocks and electrical failed
+only on pending rows of the fixed base's change order with nothing left under them (now removed): the 30% slew
+margin of the change order's repair brought the moved ``pt_out`` nets under the limit (worst signal slew 0.281 ns
+at FF, none over), and the clock-pin slew is the rebuilt base's (57.8 ps at TT, none over). Timing: setup +5.65 ps
+at SS, +335.1 at TT, +469.2 at FF; hold +13.2 ps at SS, +11.9 at TT, +6.4 at FF; shift setup +5.42 ns; port
+registers within 29.0 ps of the mean. IR 1.035% on VDD and 0.80% on VSS, power 146.6 mW (estimates). Changed
+cells 1.27% by sign-off's count (cap 3%). What failed, all where routed nets meet held ones (design review
+DR-39), stands in signoff/pending: 216 routing markers (187 corner spacing, 24 end-of-line keep-out, 4
+end-of-line spacing, 1 M5 short between ``g_lane[5].u_lane/_01201_`` and ``results_bf16[96]``), 53 deck markers
+(12 M2.S.6, 41 M3.S.6) and the same short in lvs.
+
+Own checks of the change order: ``make eco-check`` passed (18,193 flops, clock gates and macros in their base cell,
+place and orientation) and failed on the broken copy (2 of 18,193 differ); SLVT 1.11% (tools/check_vt.py);
+scan shift through all 16 chains of its final netlist, 18 passed (tools/scan_shift.py). ``make eco-slack``: the
+table in the README. ``make views-eco`` wrote its views and ``make views-check`` read back both revisions' LEF and
+Liberty at both corners and passed.
+
+DRC on more windows of the base
+-------------------------------
+
+``signoff run signoff/cancan_cre.toml --only drc --seed 1`` and ``--seed 2`` (out drc_seed1 and drc_seed2, 18
+minutes each on 4 cores) drew 96 other windows each and passed, with no marker outside the stock classes. With
+the sign-off run's draw that is three draws of 96 of the 480 windows; the draws may overlap, and the windows they
+covered together were not counted, so the whole die has not been judged.
