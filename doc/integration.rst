@@ -366,23 +366,20 @@ hold; the cells do not invert.
 Open items
 ----------
 
-The base has no open sign-off item (out build/signoff/rebuild2, SIGNOFF
-PASS). These misses stand in ``signoff/pending`` with their figures: the change
-order's from its last full sign-off run (out build/signoff/eco, SIGNOFF FAIL, on
-the fixed base), and one of the project's own. The ones that concern the chip
-level are, in the change order, the slew of the moved ``pt_out`` nets and its
-layout markers.
+The base has no open sign-off item (out build/signoff/rebuild3, SIGNOFF PASS,
+run record Third rebuild of the base). These misses stand in
+``signoff/pending`` with their figures: the change order's from its sign-off
+run on the same base (out build/signoff/eco3, SIGNOFF FAIL), and one of the
+project's own. Timing, signal and clock-pin slew and IR of the change order
+passed in that run; what concerns the chip level is its layout.
 
 ================================================ ================================================
 Pending item                                     Figure
 ================================================ ================================================
-``cancan_cre_eco:electrical:slew/*/*``           100 pins over 0.32 ns at SS (worst 0.403 ns) on
-                                                 the moved ``pt_out`` nets
-``cancan_cre_eco:clocks:slew/*/TT``              the fixed base's tree, 71.8 ps against 60 ps on
-                                                 26 of 18,044 clock pins
-``cancan_cre_eco:routing:*``, ``drc:*``,         185 routing markers, 43 deck markers and one short
-``lvs:shorts``                                   (net32454 to results[68]) where the change
-                                                 order's routed nets meet held ones (DR-39)
+``cancan_cre_eco:routing:*``, ``drc:*``,         216 routing markers, 53 deck markers and one M5
+``lvs:shorts``                                   short (``g_lane[5].u_lane/_01201_`` to
+                                                 ``results_bf16[96]``) where the change order's
+                                                 routed nets meet held ones (DR-39)
 ``lane_placement``                               lanes 10 to 110 um from their macro columns
                                                  (DR-29)
 ================================================ ================================================
