@@ -46,3 +46,8 @@ rebuild,fix,-0.12,-0.12,2.77,,0,,make final fix stage: 2 delay cells for hold; f
 rebuild,final,-0.12,-0.12,2.77,,,,flow final report on extracted parasitics (6_finish.rpt); no slew or capacitance violation
 rebuild,eco_place,1.68,,10.03,,,,make eco on the rebuilt base: 1518 of 129977 instances changed (1.17%); 2376 nets to route again; figures on placement estimates for the changed nets; route pass 1 at 187 violations after its second iteration when the session ended
 rebuild,signoff,-0.124,,2.64,,0,,signoff out rebuild: FAIL; routing and electrical only on stale pending rows (removed); setup -0.124 ps on 1 endpoint; clock-pin slew 64.3 ps at TT on 1 pin; rtl 207 registers behind the 8 merged x1_exponent_next[0]; drc lvs ir met
+second_rebuild,signoff,5.458,0,2.047,,0,,signoff out rebuild2: PASS (28 checks); clock-pin slew 57.9 ps at TT; IR 1.035% estimate
+third_rebuild,final,5.46,0,,,0,,make final from an empty build folder in 3 h 03 min (detailed route 73 min on 14 threads); finish report equal to the second rebuild's
+third_rebuild,signoff,5.458,0,2.047,,0,,signoff out rebuild3: PASS (28 checks); figures equal to rebuild2 to the last digit
+third_rebuild,eco,5.65,0,,,,,make eco: 1519 of 129977 instances (1.17%); 2375 nets routed; route check left 249 markers on routed nets; 94 min
+third_rebuild,eco_signoff,5.65,0,6.424,,53,,signoff out eco3: FAIL on routing (216 markers and 1 short) drc (53) lvs (1 short); timing slew clock slew IR met
