@@ -246,22 +246,13 @@ $(ECO_STAMPS)/eco_place.done: $(STAMPS)/final.done $(ECO_STAMPS)/eco_place.sum
 	touch $@
 
 # The detailed route of the change order (flow/eco_plain.tcl): a session with only the placed database, read from
-# DEF, in which every untouched net keeps its base wires as a regular net, so that the router checks every spacing
-# rule between the change order's nets and their neighbours (design review DR-39). A route that stops with DRT-1231
-# (a pin without access point) runs again in a fresh session with that log's nets released, at most twice. The
-# nets whose routing the route changed (tools/def_routed_diff.py) are carried back into the placed database, which
-# keeps the module hierarchy (flow/eco_splice.tcl), then the flow's final report.
-ECO_LOGS := $(ECO)/logs/asap7/cancan_cre/eco
+# DEF, routes every net again from the guides (design review DR-39 and DR-41). The nets whose routing changed
+# (tools/def_routed_diff.py) are carried back into the placed database, which keeps the module hierarchy
+# (flow/eco_splice.tcl), then the flow's final report.
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco_place.done $(ECO_STAMPS)/eco.sum
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_export.tcl RUN_LOG_NAME_STEM=6_eco_export
 	rm -f $(ECO_RESULTS)/6_eco_plain* $(ECO_RESULTS)/6_1_fill.odb
-	release=; \
-	for attempt in 1 2 3; do \
-	  ECO_PLAIN_RELEASE="$$release" $(ORFS_ECO) NUM_CORES=$(ROUTE_THREADS) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_plain.tcl RUN_LOG_NAME_STEM=6_eco_plain$$attempt && break; \
-	  grep -q 'DRT-1231' $(ECO_LOGS)/6_eco_plain$$attempt.log && [ $$attempt -lt 3 ] || exit 1; \
-	  release="$$release $(ECO_LOGS)/6_eco_plain$$attempt.log"; \
-	done
+	$(ORFS_ECO) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_plain.tcl RUN_LOG_NAME_STEM=6_eco_plain
 	$(PYTHON) tools/def_routed_diff.py $(ECO_RESULTS)/6_eco_placed.def $(ECO_RESULTS)/6_eco_plain_final.def \
 	  --out $(ECO_RESULTS)/6_eco_plain_changed.txt
 	$(ORFS_ECO) ROUTE_STEM=6_eco_plain run RUN_SCRIPT=$(CURDIR)/flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_eco_splice

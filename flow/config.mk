@@ -121,6 +121,5 @@ export FIX_REROUTE_PORTS =
 # repaired without a margin on the fixed base, came out up to 26% over the limit once routed (0.403 ns at SS).
 export ECO_SLEW_MARGIN = 30
 export ECO_CAP_MARGIN = 20
-# Last iteration of the change order's detailed route (flow/eco_plain.tcl). Its first three iterations route the
-# nets without wires and the later ones repair markers only where they lie; the base's route ends at 64.
-export ECO_PLAIN_END_ITER = 32
+# Last iteration of the change order's detailed route (flow/eco_plain.tcl), as in the base's route.
+export ECO_PLAIN_END_ITER = 64

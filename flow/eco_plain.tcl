@@ -1,21 +1,7 @@
-# Detailed routing of the change order with every net a regular net (design review DR-39).
-#
-# The held-net route (flow/eco_route.tcl) held every untouched net as special wiring. The router does not check a
-# regular net's corner and end-of-line spacing against special wires, and on the change order the sign-off of that
-# route found 216 routing markers, one short and 53 deck markers where routed nets met held ones (out eco3); the
-# route check's rounds on the spliced database did not converge (319, then 249 markers on routed nets).
-#
-# Here the placed ECO database is read from DEF (flow/eco_export.tcl writes it and the guides; from the .odb the
-# router crashed in writing its access points back) with the base's wires of every untouched net in place, as
-# regular nets. The router then works incrementally: a net that has wires counts as routed, its first three
-# iterations route only the nets without wires, among regular neighbours whose every spacing rule it checks, and
-# the later ones repair the markers that remain, ripping up new and old nets near them alike. The routed DEF is
-# compared with the placed one (tools/def_routed_diff.py), and the wiring of every net that differs is carried
-# back into the placed database by flow/eco_splice.tcl.
-#
-# An incremental route can stop with DRT-1231 (a pin without an access point) on a net that the change order did
-# not touch. The recipe then runs this script again in a fresh session with ECO_PLAIN_RELEASE naming the failed
-# session's log: the nets of the pins named there lose their wires and are routed with the change order's nets.
+# The change order's placed database is read from DEF (from the .odb the router crashed in writing its access points
+# back) and routed as a whole, every net regular, from the guides of flow/eco_export.tcl. Held special wiring hid
+# spacing rules from the router (design review DR-39), and routing around the base's wires stopped with DRT-1231
+# (DR-41). The nets whose routing differs are carried back into the placed database by flow/eco_splice.tcl.
 set results $::env(RESULTS_DIR)
 set placed 6_eco_placed
 set stem 6_eco_plain
@@ -32,7 +18,40 @@ set block [ord::get_db_block]
 set grid [$block getGCellGrid]
 set xs [$grid getGridX]
 set ys [$grid getGridY]
-read_guides $results/$placed.guide
+
+# The nets that the base's fix stage added after its global route have wires and no guides. Every net is routed
+# again here, so those are guided over the box of their pins, as flow/eco_export.tcl guides new nets.
+source [file dirname [info script]]/eco_guides.tcl
+set in [open $results/$placed.guide]
+set lines [split [read $in] "\n"]
+close $in
+set guided {}
+set previous ""
+foreach line $lines {
+  if {$line eq "("} {
+    dict set guided $previous 1
+  }
+  set previous $line
+}
+set out [open $results/$stem.guide w]
+puts -nonewline $out [join $lines "\n"]
+set added 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $guided [$net getName]]
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  puts $out [$net getName]
+  puts $out "("
+  foreach layer [guide_layers $block] {
+    puts $out "[guide_box $block $net] $layer"
+  }
+  puts $out ")"
+  incr added
+}
+close $out
+puts "ECO plain route: $added nets without guides guided over their pins"
+read_guides $results/$stem.guide
 set grid [$block getGCellGrid]
 $grid resetGrid
 $grid addGridPatternX [lindex $xs 0] [llength $xs] [expr {[lindex $xs 1] - [lindex $xs 0]}]
@@ -43,44 +62,15 @@ set tech [[$block getDb] getTech]
 $block setMinRoutingLayer [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 
-# NETS RELEASED AFTER DRT-1231
+# WIRES REMOVED
+# Every signal net loses its wires and the whole block is routed again from the guides. An incremental route on the
+# base's wires stopped with DRT-1231 wherever a kept wire met a pin away from this session's access points (design
+# review DR-41), on a new pin at each attempt.
 set released 0
-if {[info exists ::env(ECO_PLAIN_RELEASE)] && $::env(ECO_PLAIN_RELEASE) ne ""} {
-  foreach log $::env(ECO_PLAIN_RELEASE) {
-    set in [open $log]
-    set text [read $in]
-    close $in
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {[llength $pins] == 0} {
-      error "ECO plain route: $log names no pin of DRT-1231"
-    }
-    foreach {_ pin} $pins {
-      set net NULL
-      set cut [string last / $pin]
-      if {$cut > 0} {
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-        if {$inst ne "NULL"} {
-          set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-          if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
-          }
-        }
-      }
-      if {$net eq "NULL"} {
-        set bterm [$block findBTerm [string map {PIN/ {}} $pin]]
-        if {$bterm ne "NULL"} {
-          set net [$bterm getNet]
-        }
-      }
-      if {$net eq "NULL"} {
-        error "ECO plain route: pin $pin of DRT-1231 in $log is not in the database"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr released
-        puts "ECO plain route: [$net getName] of pin $pin released"
-      }
-    }
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr released
   }
 }
 
@@ -108,8 +98,8 @@ foreach net [$block getNets] {
     incr regular
   }
 }
-puts "ECO plain route: [llength $to_route] nets without wires ($released of them released after DRT-1231),\
-  $unguided of them without guides; $regular routed nets in place as regular nets"
+puts "ECO plain route: [llength $to_route] nets without wires ($released of them released here),\
+  $unguided of them without guides; $regular routed nets left"
 if {$unguided > 0} {
   error "ECO plain route: $unguided nets to route have no guides, and the router would skip them"
 }
