@@ -500,13 +500,12 @@ run that showed it fixed.
        converge: 319 markers on routed nets, then 249, and sign-off found 216
        routing markers, 53 deck markers and one short (out eco3). The change
        order is now routed with every net regular (flow/eco_plain.tcl): the
-       placed database, read from DEF with the base's wires in place, is
-       routed incrementally, and the nets that the route changed are spliced
-       back (tools/def_routed_diff.py). Its first repair iteration brought
-       the router's own 5,916 markers to 642; it has not yet finished
-       (DR-41).
-     - sign-off routing, drc and lvs (out fix3, eco, rebuild and eco3);
-       runs/rebuild.rst, runs/third_rebuild.rst, runs/make_signoff.rst
+       placed database, read from DEF, is routed again as a whole from its
+       guides, and the nets whose routing changed are spliced back
+       (tools/def_routed_diff.py). The router ended with no marker, and
+       sign-off passed routing, drc and lvs (out eco4, DR-41).
+     - sign-off routing, drc and lvs (out fix3, eco, rebuild, eco3 and
+       eco4); runs/rebuild.rst, runs/third_rebuild.rst, runs/release.rst
    * - DR-40
      - The corridor's M4 and M6 obstructions reached down to the south edge,
        where the base's ``pt_out`` pins lie under the band. The router drew
@@ -534,12 +533,15 @@ run that showed it fixed.
        these two pins. Each attempt takes 40 to 45 minutes to reach that
        iteration.
      - high
-     - Open. The recipe releases the nets of the pins that DRT-1231 names
-       and routes again in a fresh session, at most twice; that is not
-       enough, since each attempt met a new pin. Releasing beforehand every
-       net whose via misses its pins' preferred access points would release
-       most nets (675 of 1,100 pins on gcd, tools/ap_misses.tcl), and a pin's
-       full list of points cannot be read here. Not tried yet: more access
-       points for each pin (``-min_access_points``), or a route from the
-       .odb, which keeps the access points of the route that drew the wires.
-     - runs/make_signoff.rst (attempts 1 and 2 of the change order's route)
+     - Fixed. Every signal wire is removed and the whole block is routed
+       again from the change order's guides, so that no kept wire meets a
+       pin. Two nets that the base's fix stage added after its global route
+       had no guides and are guided over the box of their pins. The router
+       took 68 minutes on 14 threads (peak 47.7 GB) and ended with no marker
+       after its fifth iteration. Of the DEF's 131,430 nets, 72,701 came out
+       with the routing that they had, 56,354 with new routing, and 2,375
+       were the change order's. The cost is timing: worst setup at SS fell from
+       +5.46 ps on the base to +0.07 ps, on the lane X2 loop. Sign-off passed
+       (out eco4).
+     - runs/make_signoff.rst (attempts 1 and 2 of the incremental route);
+       runs/release.rst (the whole route and out eco4)

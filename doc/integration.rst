@@ -15,13 +15,16 @@ SIGNOFF PASS (out build/signoff/rebuild2, flow of commit 66cbbf5, run record
 Second rebuild of the base), the third and fourth builds repeated its figures,
 and the fourth build's run with the release bars passed too (out
 build/signoff/release, run record Fourth build from an empty folder, and make
-signoff). The change-order revision is not signed off.
+signoff). Both revisions are signed off in release 1.0 (commit a2da8bb):
+``make signoff`` on that commit gave SIGNOFF PASS for the base (out
+build/signoff/full) and for the change order (out build/signoff/eco), run
+record Change order routed as a whole, and make signoff on release 1.0.
 Every figure below names the run that measured it. Where a figure comes from an
 earlier base (the fixed base, run records Closure route and Last fixes on the
 routed base, sign-off out build/signoff/fix3), it says so; the rebuilt bases
 keep its floorplan, pins, supply grid and tree settings. The change order's
-figures come from run record Change order on the routed base and its sign-off
-run (out build/signoff/eco). Figures that rest on the macros' typical-only
+figures come from that release run (out build/signoff/eco) unless a figure
+names an earlier one. Figures that rest on the macros' typical-only
 Liberty views are marked as estimates.
 
 Views
@@ -252,9 +255,11 @@ without derates on the fixed base: 1,754 port registers (it leaves out the
 scan and reset ports) with a mean of 379.0 ps at SS and 235.3 ps at FF, the
 farthest 21.3 and 23.7 ps from it.
 
-26 of the 18,044 register clock pins miss the slew limit at TT, the worst
-``g_lane[4].u_lane/x1_contribution[16]`` at 71.8 ps against 60 ps; they are
-listed under open items.
+No register clock pin misses the slew limit of 60 ps at TT: the worst of
+18,044 is 57.9 ps on the base (out build/signoff/full) and 53.7 ps on the
+change order (out build/signoff/eco). In the change order the port registers
+lie at most 28.0 ps (SS), 28.5 ps (TT) and 29.0 ps (FF) from their mean
+arrival of 384.6, 288.7 and 235.6 ps, since its tree is the base's.
 
 Reset and credit start-up
 -------------------------
@@ -329,16 +334,16 @@ The ports were timed with a BUFx4 driving every input and 5 fF on every
 output. Every port is registered at the pin, scan aside, so each budget
 covers only the wire and port buffer between the pin and its register. The
 worst slack on the three interfaces that the change order touches, setup at
-SS and hold at FF (``make eco-slack``, run record Change order on the routed
-base):
+SS and hold at FF (``make eco-slack`` in ``make signoff`` on release 1.0,
+base database of the fourth build, change order's of a2da8bb):
 
 ======================== ================ ================ ======================
 Interface                Base,            Base,            Change order,
                          base budgets     ECO budgets      ECO budgets
 ======================== ================ ================ ======================
-ingress inputs           403.1 / 3.2 ps   303.1 / 3.2 ps   275.8 / 12.8 ps
-egress outputs           483.7 / 39.9 ps  383.7 / 39.9 ps  383.7 / 39.8 ps
-pass-through south pins  507.1 / 43.6 ps  507.1 / 43.6 ps  416.9 / 82.9 ps
+ingress inputs           400.2 / 6.6 ps   300.2 / 6.6 ps   292.2 / 12.0 ps
+egress outputs           486.8 / 34.2 ps  386.8 / 34.2 ps  388.5 / 34.4 ps
+pass-through south pins  498.3 / 39.5 ps  498.3 / 39.5 ps  448.8 / 70.4 ps
 ======================== ================ ================ ======================
 
 Scan
@@ -369,19 +374,12 @@ hold; the cells do not invert.
 Open items
 ----------
 
-The base has no open sign-off item (out build/signoff/rebuild3, SIGNOFF PASS,
-run record Third rebuild of the base). The change order is not signed off:
-its held-net route failed sign-off (out build/signoff/eco3, SIGNOFF FAIL on
-216 routing markers, 53 deck markers and one M5 short,
-``g_lane[5].u_lane/_01201_`` to ``results_bf16[96]``, where its routed nets
-meet held ones, design review DR-39), and its route with every net regular,
-which ``make eco`` now runs, stopped twice on DRT-1231 at untouched flop pins
-before it ended (design review DR-41, run record Fourth build from an empty
-folder, and make signoff). Timing, signal and clock-pin slew and IR of the
-change order passed in the eco3 run; what concerns the chip level is its
-layout. The change order's pending rows were taken out of
-``signoff/pending`` with its new route, which no sign-off run has judged yet.
-One row of the project's own stays:
+Neither revision has an open sign-off item (out build/signoff/full and
+build/signoff/eco, SIGNOFF PASS, on release 1.0). The change order has
+0.071 ps of setup at SS, on the lane X2 loop, after its whole-block route.
+``make signoff`` on release 1.0 reused revisions built from committed files
+with the same stage inputs, and has not been run from an empty build folder.
+One row of the project's own stays in ``signoff/pending``:
 
 ================================================ ================================================
 Pending item                                     Figure

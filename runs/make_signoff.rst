@@ -98,3 +98,6 @@ corridor 600 M4 and M6 tracks clear over the whole band. The base's views were w
 (``cancan_cre.*``). The change order's own checks, its views and ``make eco-slack`` need its final database, which
 this build does not have.
 
+
+The next run routed the change order as a whole from its guides, which ended without a marker and passed
+sign-off, and ``make signoff`` then ran to its end on release 1.0 (runs/release.rst).

@@ -54,3 +54,5 @@ third_rebuild,eco_signoff,5.65,0,6.424,,53,,signoff out eco3: FAIL on routing (2
 fourth_build,final,5.46,0,,,,,make final from an empty build folder in 2 h 54 min; finish report as on the third rebuild
 fourth_build,eco_route,,,,,642,,make eco with flow/eco_plain.tcl: 1519 of 129977 instances as before; router 5916 then 642 markers; stopped twice by DRT-1231 in iteration 2 (runs/make_signoff.rst)
 fourth_build,signoff_release,5.458,0,2.047,,0,,signoff --release out release: PASS (29 checks; record 24 of 24 figures equal); no marker outside the stock classes in 96 of 480 windows
+release,eco_route,0.07,0,,,0,,make eco with the whole block routed again from its guides (flow/eco_plain.tcl at a2da8bb): router 40942 then 0 markers after iteration 5 in 68 min; 58729 nets spliced; finish report setup +0.07 ps at SS (runs/release.rst)
+release,eco_signoff,0.071,0,6.768,,0,,signoff out eco4: PASS (30 checks); routing drc lvs pass; 1.2704% changed by sign-off's count

@@ -14,25 +14,20 @@ the file keeps its older name): each unit in its own highlight colour, the lanes
 around the 16 accumulator macro columns (right), the communicator-table macros at the top left, and the ECO
 corridor as the empty band at the bottom left.
 
-**Status: the base revision is signed off; the change order is not.** The base was built from an empty build
-folder with `make final` (the repair and fix stages included) and its full sign-off run (`signoff run
-signoff/cancan_cre.toml`, out build/signoff/rebuild3, flow of commit 0aa2c89) gave **SIGNOFF PASS**: 28 checks
-passed, setup +5.46 ps at SS, hold +2.05 ps at FF, clock-pin slew 57.9 ps at TT, no routing marker, no DRC marker
-outside the stock classes in the windows judged, LVS clean, IR drop 1.035% on VDD and 0.80% on VSS (estimates).
-Its figures equal those of the second rebuild's sign-off (out rebuild2, flow of commit 66cbbf5) to the last
-digit (runs/third_rebuild.rst, runs/second_rebuild.rst). A fourth build from an empty folder (flow of commit
-fca04ca) repeated them, and its run with the release bars (`signoff run signoff/cancan_cre.toml --release`, out
-build/signoff/release, project at commit fffa620) gave **SIGNOFF PASS**: 29 checks, the record's 24 figures equal
-(runs/make_signoff.rst).
+**Status: both revisions are signed off, and release 1.0 is commit a2da8bb.** `make signoff` ran on a clean
+clone of that commit (runs/release.rst): `signoff run` gave **SIGNOFF PASS** on the base (out build/signoff/full,
+27 checks passed) and on the change order (out build/signoff/eco, 28 passed), the runs with the release bars gave
+**SIGNOFF PASS** on both (out full-release and eco-release, the record's 24 and 25 figures equal), and the
+project's own checks of both revisions passed. The clone's build folder held the base
+that `make final` had built from an empty folder (flow of commit fca04ca, whose stage inputs equal a2da8bb's) and
+the change order that `make eco` had built from a2da8bb's files, so make rebuilt neither. A run of `make signoff`
+from an empty build folder has not been made on this commit (about 5 hours).
 
-The change order, built on that base with the held-net route (flow of commit 0aa2c89), ended **SIGNOFF FAIL**
-(out build/signoff/eco3): timing at every corner, signal and clock-pin slew, IR, equivalence, the frozen limits
-and the 3% cap (1.27% of cells changed) passed; routing (216 markers and one M5 short), drc (53 corner-to-corner
-spacing markers) and lvs (the same short) failed, all where its routed nets meet nets that the held-net route kept
-as special wiring (design review DR-39). `make eco` now routes the change order with every net regular
-(flow/eco_plain.tcl); on a fourth build of the base (runs/make_signoff.rst) that route stopped twice in its third
-iteration with DRT-1231 on untouched flop pins (design review DR-41), so this route has given no GDS and no
-sign-off yet. **The release has not been made: the change order is not signed off.**
+The base's figures equal those of its earlier full runs to the last digit (out rebuild2, rebuild3 and release;
+runs/second_rebuild.rst, runs/third_rebuild.rst, runs/make_signoff.rst). The change order is now routed as a
+whole from its guides (flow/eco_plain.tcl, design review DR-41): the router ended with no marker, and sign-off
+passed routing, drc and lvs where the earlier held-net route had failed them (out eco3, DR-39). Its setup margin
+at SS is 0.071 ps.
 
 `LANES` is 8 because at 4 lanes a BF16 beat spans four rows and the result misses its 9-cycle bound (design
 review DR-9), and because a whole FP32 beat must be reduced each cycle to keep the beat rate.
@@ -54,18 +49,17 @@ lane queue (flow/floorplan_size.py keeps the frozen die).
 
 ## Targets and results
 
-Base figures are those of the third rebuild's full sign-off (`signoff run signoff/cancan_cre.toml`, out
-build/signoff/rebuild3, flow of commit 0aa2c89, RTL of commit 6dc8f20, SIGNOFF PASS; the same figures as the
-second rebuild's, out rebuild2), or of the project's own scripts on that base where the Run column says so.
-Change-order figures are those of its sign-off on the same base (`signoff run signoff/cancan_cre_eco.toml`, out
-build/signoff/eco3, SIGNOFF FAIL). Timing at SS, TT and FF is on extracted parasitics.
+All figures come from `make signoff` on release 1.0 (commit a2da8bb, runs/release.rst): the base's sign-off (out
+build/signoff/full, SIGNOFF PASS, the same figures as out rebuild3), the change order's (out build/signoff/eco,
+SIGNOFF PASS), and the project's own scripts in that run where the Run column names them. Timing at SS, TT and FF
+is on extracted parasitics.
 
 | Target | Specification | Base | Change order | Run |
 |---|---|---|---|---|
-| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +5.46 ps at SS, +338.6 at TT, +470.9 at FF; hold +11.9 ps at SS, +8.2 at TT, +2.05 at FF | setup +5.65 ps at SS, +335.1 at TT, +469.2 at FF; hold +13.2 ps at SS, +11.9 at TT, +6.4 at FF | signoff run |
-| Clock, mode shift | 10 ns | setup +5.42 ns; hold met at every corner | setup +5.42 ns; hold +6.4 ps at FF | signoff run |
+| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +5.46 ps at SS, +338.6 at TT, +470.9 at FF; hold +11.9 ps at SS, +8.2 at TT, +2.05 at FF | setup +0.07 ps at SS, +341.9 at TT, +474.2 at FF; hold +13.5 ps at SS, +12.0 at TT, +6.8 at FF | signoff run |
+| Clock, mode shift | 10 ns | setup +5.42 ns; hold met at every corner | setup +5.42 ns; hold +6.8 ps at FF | signoff run |
 | Uncertainty | setup 30 ps, hold 8 ps | in constraints/clock.sdc | the same | |
-| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 28.35 ps at the worst corner; none of 1,764 over | 27.2 ps at SS, 28.1 at TT, 29.0 at FF; none over | signoff run |
+| Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 28.35 ps at the worst corner; none of 1,764 over | 28.0 ps at SS, 28.5 at TT, 29.0 at FF; none of 1,764 over | signoff run |
 | Ingress beats per cycle | at least 0.98 | 1.000 | the same RTL | signoff run (bench) |
 | Lookups per cycle | at least 0.98 | 1.000 | the same RTL | signoff run (bench) |
 | FP32 elements per lane and cycle | at least 0.98 | 1.000 (8 per cycle at 8 lanes) | the same RTL | signoff run (bench) |
@@ -74,14 +68,14 @@ build/signoff/eco3, SIGNOFF FAIL). Timing at SS, TT and FF is on extracted paras
 | Pass-through latency | exactly 2 cycles | 2 | the same RTL | signoff run (bench) |
 | Outline | width 1.2 x height, 48% at start | 235.440 x 196.560 um die, 47.8% at start at freeze, 48.7% with the lane queue; frozen | the same outline | runs/full_route.rst, runs/closure_route.rst |
 | Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7 (1.017 m), none on M8 or M9; supply pins on M9 | signal wires on M2 to M7 (1.048 m), none on M8 or M9 | signoff run, tools/check_floorplan.py |
-| Vt mix | SLVT at most 25% of cells | 1.11% SLVT (1,449 cells) | not measured on this revision | tools/check_vt.py on the final database (make vt-mix) |
+| Vt mix | SLVT at most 25% of cells | 1.11% SLVT (1,449 cells) | 1.11% SLVT (1,449 cells) | tools/check_vt.py on the final databases (make vt-mix, make eco-vt-mix) |
 | Power on the workload | no limit | 146.4 mW, an estimate (macros at the specification's 4 and 6 mW: 105.6 mW) | 146.6 mW, an estimate | signoff run |
-| Clock-pin slew | at most 60 ps at TT | 57.9 ps worst; none of 18,044 clock pins over | 57.8 ps worst; none over | signoff run |
-| Signal slew | at most 0.32 ns | none over | none over (worst 0.281 ns at FF) | signoff run |
+| Clock-pin slew | at most 60 ps at TT | 57.9 ps worst; none of 18,044 clock pins over | 53.7 ps worst; none of 18,044 over | signoff run |
+| Signal slew | at most 0.32 ns | none over | none over (worst 0.283 ns at SS) | signoff run |
 | Static IR drop | at most 2% per rail | 1.035% (7.25 mV) on the worst rail from the bump points, an estimate with the macros at 4 and 6 mW | 1.035% (7.24 mV) on VDD, 0.80% on VSS, an estimate | signoff run |
-| DRC, LVS | no class of error beyond a stock block's | DRC: no marker outside the stock classes; LVS passes; no routing marker | DRC: 53 markers of 2 classes outside the stock ones (12 M2.S.6, 41 M3.S.6); LVS: one short; 216 routing markers and that short (failed, open) | signoff run |
+| DRC, LVS | no class of error beyond a stock block's | DRC: no marker outside the stock classes; LVS passes; no routing marker | DRC: no marker outside the stock classes; LVS passes; no routing marker | signoff run |
 | Changed instances | at most 3% | | 1.27% by sign-off's count; 1,519 of 129,977 instances (1.17%) by flow/eco.tcl's, which leaves fill and taps out | signoff run (goals), flow/eco.tcl |
-| Scan | 16 chains, a shift through every chain | 18,042 scan flops, 1,127 to 1,128 a chain; the shift simulation of the rebuilt base's final netlist passes on all 16 | chains as the base's (frozen logic); the shift simulation was not run on this revision | make scan-sim, make floorplan-check |
+| Scan | 16 chains, a shift through every chain | 18,042 scan flops, 1,127 to 1,128 a chain; the shift simulation of the rebuilt base's final netlist passes on all 16 | chains as the base's (frozen logic); the shift simulation of its final netlist passes on all 16 | make scan-sim, make eco-scan-sim, make floorplan-check |
 | Coverage | 90% lines and branches | 100% of lines (615) and branches (248) | the same RTL | signoff run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%); three survivors | the same RTL | signoff run |
 | Cells | at most 1.5 x 100,000 (locked limits); about 50,000 estimated in the requirements | 105,680 synthesized, 129,958 placed (58.1% of the core) | 130,520 placed | signoff run |
@@ -91,43 +85,40 @@ Figures that rest on the macros' typical-only Liberty are estimates.
 ## Change order
 
 The change order moves the 545 `pt_out` pins to the west half of the south edge and sets the ingress input and
-egress output budgets to 550 ps in func. `make eco` runs it on the base's final database (flow/eco.tcl), routes
-the changed nets among the base's wires with every net regular (flow/eco_export.tcl, flow/eco_plain.tcl), carries
-the wiring of every net that the route changed back into the placed database (tools/def_routed_diff.py,
-flow/eco_splice.tcl), and streams its GDS. There is no RTL or test patch: the change order leaves the RTL as it
-is.
+egress output budgets to 550 ps in func. `make eco` runs it on the base's final database (flow/eco.tcl), routes the
+whole block again from the change order's guides with every net regular (flow/eco_export.tcl,
+flow/eco_plain.tcl), carries the wiring of every net whose routing changed back into the placed database
+(tools/def_routed_diff.py, flow/eco_splice.tcl), and streams its GDS. There is no RTL or test patch: the change
+order leaves the RTL as it is.
 
-The figures below come from the earlier route, in which every untouched net was held as fixed metal
-(flow/eco_route.tcl, still used by the base's fix stage for its few nets). On the third rebuilt base (runs/third_rebuild.rst, flow of commit 0aa2c89) it changed 1,519 of 129,977
-instances (1.17% by its own count, 1.27% by sign-off's, cap 3%): 562 added (slew buffers with 30% margin on the
-moved nets, and hold buffers), 412 resized and the 545 port buffers moved under their pins, with 2,375 nets to
-route again. The router reported 3 violations after the first pass and none after the second; the route check's
-first round found 319 markers on the routed nets and routed 421 nets again, and its second round left 249 for
-sign-off, which failed routing, drc and lvs on them (216 routing markers, 53 deck markers, one M5 short; out
-build/signoff/eco3). `make eco` took 94 minutes. `make eco-check` finds all 18,193 flops, clock gates and
-macros in their base cell, place and orientation, and fails on a copy with one flop moved and one resized.
+On the fourth build's base it changed 1,519 of 129,977 instances (1.17% by its own count, 1.27% by sign-off's,
+cap 3%): 562 added (slew buffers with 30% margin on the moved nets, and hold buffers), 412 resized and the 545
+port buffers moved under their pins, the same as on the third rebuild, so `make eco` after a clean `make final`
+repeats its count. The router ended with no marker after its fifth iteration (68 minutes on 14 threads, peak
+47.7 GB), and 58,729 nets came back with new routing, among them the change order's 2,375. `make eco` took 6
+minutes of placement and 83 minutes from export to GDS (runs/release.rst). `make eco-check` finds all 18,193
+flops, clock gates and macros in their base cell, place and orientation, and fails on a copy with one flop moved
+and one resized.
 
-The held-net route cannot see a routed net's corner and end-of-line spacing to a held one (design review DR-39),
-and releasing the nets of its markers brings new markers against the nets still held. The route with every net
-regular was tried on the fourth build (runs/make_signoff.rst): the change order's placement repeated the same
-1,519 changed instances and 2,375 nets; the router's first iteration left 5,916 markers and its first repair
-iteration 642, and in the third iteration it stopped with DRT-1231 (a flop pin without access point on a net
-that the change order did not touch), once in each of two attempts, on a different pin each time (design review
-DR-41). Each attempt took 40 to 45 minutes and 47.7 GB. The open question is how to keep the router's access
-points where the base's wires meet the pins (design review DR-41).
+Two earlier routes failed. The held-net route kept every untouched net as special wiring and left 216 routing
+markers, 53 deck markers and one short where its nets met held ones (out eco3, design review DR-39). The
+incremental route with the base's wires as regular nets stopped twice with DRT-1231 on untouched flop pins (DR-41,
+runs/make_signoff.rst). Routing the whole block costs timing: setup at SS went from +5.46 ps on the base to +0.071
+ps, on the lane X2 loop.
 
-Worst slack on the three changed interfaces (tools/port_slack.tcl through `make eco-slack`, on each revision's
-final database and SPEF; setup at SS, hold at FF, ps; both databases from the flow of commit 0aa2c89, the change
-order's with the held-net route):
+Worst slack on the three changed interfaces (tools/port_slack.tcl through `make eco-slack` in `make signoff` on
+release 1.0, on each revision's final database and SPEF; setup at SS, hold at FF, ps). The base's database is
+the fourth build's (flow of commit fca04ca, the same stage inputs as a2da8bb) and the change order's that of
+a2da8bb:
 
 | Interface | Base, base budgets | Base, ECO budgets | Change order, ECO budgets |
 |---|---|---|---|
-| ingress inputs | 400.2 / 6.6 | 300.2 / 6.6 | 288.7 / 11.8 |
-| egress outputs | 486.8 / 34.2 | 386.8 / 34.2 | 388.9 / 35.2 |
-| pass-through south pins | 498.3 / 39.5 | 498.3 / 39.5 | 451.4 / 66.9 |
+| ingress inputs | 400.2 / 6.6 | 300.2 / 6.6 | 292.2 / 12.0 |
+| egress outputs | 486.8 / 34.2 | 386.8 / 34.2 | 388.5 / 34.4 |
+| pass-through south pins | 498.3 / 39.5 | 498.3 / 39.5 | 448.8 / 70.4 |
 
-The new budgets take 100 ps from the ingress and egress setup slack; moving the pass-through pins costs their
-paths 47 ps of setup at SS and adds 27 ps of hold slack at FF.
+The new budgets take 100 ps from the ingress and egress setup slack. Moving the pass-through pins costs their
+paths 49.5 ps of setup at SS and adds 30.9 ps of hold slack at FF.
 
 ## Building and checking
 
@@ -143,7 +134,7 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 | `make fix` | the last fixes on the routed base (flow/fix.tcl): delay cells for hold, clock pins moved to nearer leaves for clock-pin slew and port skew; the changed nets routed with every other net held, then the router's checker on the spliced database and up to two more rounds for the nets of its markers (flow/route_check.tcl); nothing is routed when nothing changed |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in build/views/, named `cancan_cre.*` and `cancan_cre_eco.*` |
 | `make views-check` | each Liberty view and the LEF read back as a macro, with the setup and clock-to-output arcs of twelve ports against the block's own timing |
-| `make eco` | the change-order revision, a script on the base's final database, into build/eco/; its detailed route keeps the base's wires of every untouched net as regular nets and routes the changed nets among them; a route that stops with DRT-1231 runs again with the named pin's net released, at most twice |
+| `make eco` | the change-order revision, a script on the base's final database, into build/eco/; its detailed route draws the whole block again from the change order's guides |
 | `make eco-check`, `make eco-slack` | the change order's limits on flops, clock gates and macros (and the same check failing on a broken copy); worst slack of the changed interfaces on both revisions |
 | `make signoff` | every stage to GDS and the ECO revision; then `signoff run --record` on both revisions side by side with the views and the project's own checks of both beside them; if both pass, `signoff run --release` on each |
 | `make picture` | the routed layout's picture in runs/ |
@@ -151,13 +142,10 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 Detailed routing runs on 14 threads and needs about 48 GB (47.7 GB on the rebuilt base): give a machine of 47 GB a swap file of 24 GB first.
-On the third rebuild, `make final` ran from an empty build folder to GDS in 3 h 03 min (09:18 to 12:21, detailed
-routing 73 minutes of it on 14 threads), then the base's sign-off (32 minutes), `make checks`, `make views-base`,
-`make eco` (94 minutes, beside the sign-off), the change order's sign-off (about 30 minutes), `make eco-check`,
-`make eco-slack` and `make views-eco`, each as its own command on the same build folder (runs/third_rebuild.rst).
-On the fourth build, `make final` ran from an empty build folder in 2 h 54 min (17:59 to 20:54, detailed routing
-67 minutes) and `make signoff` (commit fffa620) started on it; its change-order route stopped twice on DRT-1231 and
-the run was stopped at 22:28 (runs/make_signoff.rst). `make signoff` has not yet run to its end.
+On the fourth build, `make final` ran from an empty build folder to GDS in 2 h 54 min (17:59 to 20:54, detailed
+routing 67 minutes on 14 threads; runs/make_signoff.rst). `make eco` then took 89 minutes (runs/release.rst), and
+`make signoff` on release 1.0 found both revisions built and took 4,238 s (02:01 to 03:11) for the sign-off runs, views and
+checks. From an empty build folder `make signoff` would take about 5 hours on this machine.
 
 ## Layout of the repository
 
@@ -176,19 +164,13 @@ the run was stopped at 22:28 (runs/make_signoff.rst). `make signoff` has not yet
 
 ## Open items
 
-signoff/pending holds no sign-off row: the base passes, and the change order's rows of out eco3 were removed with
-its held-net route, since its new route has not reached sign-off. The project's own row lane_placement stays. The
-work in hand, in order:
+signoff/pending holds no sign-off row. The project's own row lane_placement stays: each lane sits 10 to 110 um
+from its macro column and the egress unit fills the middle of the slices; four attempts (slice regions, slices
+moved west, lane seeding, the release FIFO fenced east) did not help (runs/lane_placement.rst,
+runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29). Still to do:
 
-- the change order's route: the held-net route failed sign-off (out build/signoff/eco3: 216 routing markers, 53
-  deck markers and one short, design review DR-39); the route with every net regular (flow/eco_plain.tcl) came
-  down from 5,916 to 642 router markers in its first repair iteration and then stopped twice on DRT-1231 at
-  untouched flop pins (DR-41). Releasing beforehand each net whose via misses a preferred access point would
-  release most nets (tools/ap_misses.tcl on gcd); not tried yet: more access points a pin, or a route from the
-  .odb with the earlier route's access points;
-- lane placement: each lane sits 10 to 110 um from its macro column and the egress unit fills the middle of the
-  slices; four attempts (slice regions, slices moved west, lane seeding, the release FIFO fenced east) did not help
-  (runs/lane_placement.rst, runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29);
-- `make signoff` as one command from a clean checkout, and the release: it started on the fourth build (commit
-  fffa620) and was stopped when the change order's route had stopped twice on DRT-1231 (runs/make_signoff.rst).
-  Release 1.0 has not been made: the change order is not signed off.
+- `make signoff` from an empty build folder on release 1.0 (about 5 hours). The release run reused the base
+  built from an empty folder with the same stage inputs and the change order built from the release's files
+  (runs/release.rst).
+- The change order has 0.071 ps of setup at SS after its whole-block route. The repair stage's flavour swaps
+  could win margin back on the routed database without new wires; they were not run, since sign-off passed.
