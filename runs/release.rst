@@ -66,8 +66,8 @@ Release 1.0 is commit a2da8bb. ``make signoff`` ran on a clean clone of it from 
 commit fca04ca, runs/make_signoff.rst) and ``make eco`` had built the change order from the files of a2da8bb
 (above). None of the stages' inputs differ between those commits and a2da8bb, so make found both revisions built,
 and the run judged them, wrote their views and ran the project's own checks. It did not rebuild the revisions
-from an empty folder: that takes about 5 hours (2 h 54 min for the base, 1 h 30 min for the change order, then the
-sign-off runs), more than was left of this session.
+from an empty folder: that takes about 5 h 30 min (2 h 54 min for the base, 89 minutes for the change order, then
+71 minutes of sign-off runs), more than was left of this session.
 
 ``make signoff`` ended with rc 0 after 4,238 s (02:01 to 03:11):
 

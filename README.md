@@ -21,7 +21,7 @@ clone of that commit (runs/release.rst): `signoff run` gave **SIGNOFF PASS** on 
 project's own checks of both revisions passed. The clone's build folder held the base
 that `make final` had built from an empty folder (flow of commit fca04ca, whose stage inputs equal a2da8bb's) and
 the change order that `make eco` had built from a2da8bb's files, so make rebuilt neither. A run of `make signoff`
-from an empty build folder has not been made on this commit (about 5 hours).
+from an empty build folder has not been made on this commit (about 5 h 30 min).
 
 The base's figures equal those of its earlier full runs to the last digit (out rebuild2, rebuild3 and release;
 runs/second_rebuild.rst, runs/third_rebuild.rst, runs/make_signoff.rst). The change order is now routed as a
@@ -145,7 +145,7 @@ Detailed routing runs on 14 threads and needs about 48 GB (47.7 GB on the rebuil
 On the fourth build, `make final` ran from an empty build folder to GDS in 2 h 54 min (17:59 to 20:54, detailed
 routing 67 minutes on 14 threads; runs/make_signoff.rst). `make eco` then took 89 minutes (runs/release.rst), and
 `make signoff` on release 1.0 found both revisions built and took 4,238 s (02:01 to 03:11) for the sign-off runs, views and
-checks. From an empty build folder `make signoff` would take about 5 hours on this machine.
+checks. From an empty build folder `make signoff` would take about 5 h 30 min on this machine (2 h 54 min, 89 minutes and 71 minutes).
 
 ## Layout of the repository
 
@@ -169,7 +169,7 @@ from its macro column and the egress unit fills the middle of the slices; four a
 moved west, lane seeding, the release FIFO fenced east) did not help (runs/lane_placement.rst,
 runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29). Still to do:
 
-- `make signoff` from an empty build folder on release 1.0 (about 5 hours). The release run reused the base
+- `make signoff` from an empty build folder on release 1.0 (about 5 h 30 min). The release run reused the base
   built from an empty folder with the same stage inputs and the change order built from the release's files
   (runs/release.rst).
 - The change order has 0.071 ps of setup at SS after its whole-block route. The repair stage's flavour swaps
