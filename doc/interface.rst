@@ -21,7 +21,9 @@ Port                Dir   Width Meaning
 =================== ===== ===== ==================================================
 ``clk``             in    1     clock, 800 MHz in mode ``func``
 ``rst_n``           in    1     reset, active low, asserted asynchronously
-``node_id``         in    16    this endpoint's ID, static while traffic flows
+``node_id``         in    16    this endpoint's ID, changed only while every packet
+                                taken in has left the block; a beat may arrive in the
+                                cycle of the change
 ``in_valid``        in    1     ingress beat strobe
 ``in_sop``          in    1     first beat of a packet
 ``in_eop``          in    1     last beat of a packet
@@ -145,16 +147,17 @@ written:
 - ``steps``, the bit length of ``size - 1`` (0 for a size of 1).
 
 Configuration packets (``kind`` CFG) act on entry ``ctx`` and are answered with
-one status packet each.
+one status packet each. Their ``mcast`` bit is ignored, and they carry no route
+beat.
 
 ========= ========================================================================
 Operation Effect
 ========= ========================================================================
 WRITE     Needs ``len`` 1. Beat 0 holds peer k in bits 16k+15:16k. Beat 1 holds
           ``size - 1`` in bits 15:0 and the rank in bits 31:16. A valid entry
-          is left unchanged and the answer is BUSY. A WRITE of another length is
-          answered with ERROR and writes nothing. Otherwise the entry is
-          written, stays invalid and the answer is OK.
+          is left unchanged and the answer is BUSY, whatever the length. A WRITE
+          of another length is answered with ERROR and writes nothing.
+          Otherwise the entry is written, stays invalid and the answer is OK.
 VALIDATE  Sets the valid bit. OK.
 FREE      Clears the valid bit, releases every live slot of ``ctx`` and discards
           its partial sums. OK.
@@ -202,8 +205,8 @@ Destinations, for a packet that is not refused. "To the host" means a copy with
 ========= ================================== ==================================
 BT_UP     ``dst`` set to the parent. At rank  Reduced in a slot. The result goes
           0 it goes to the host instead.      to the parent with ``src`` set to
-                                              ``node_id``, or at rank 0 to the
-                                              host.
+                                              ``node_id`` and ``kind`` COLL, or
+                                              at rank 0 to the host.
 BT_DOWN   Multicast to the children and the  Refused.
           host.
 RD, RH    From the own host (``src`` equals  Reduced in a slot. From the own
@@ -236,9 +239,11 @@ A slot is found by its key (``ctx``, ``tag``, ``step``). There are 64 slots of
 - A contribution whose key has a live slot with another ``dtype``, ``redop``
   or ``len`` is refused with ERROR, and the slot is unchanged.
 - Otherwise the contribution is combined with the slot and counted.
-- The expected count is 1 plus the number of children for BT_UP, and 2 for RD
-  and RH. The contribution that reaches it releases the result and frees the
-  slot. The next packet in ingress order can use the slot.
+- The expected count is set by the contribution that opens the slot: 1 plus
+  the number of children for BT_UP, and 2 for RD and RH. The contribution that
+  reaches it releases the result and frees the slot. The next packet in ingress
+  order can use the slot.
+- The result goes where the completing contribution's ``alg`` sends it.
 
 Each accumulator j of a slot combines, in arrival order, element j of every
 contribution. FP32 and INT32 beat b holds accumulators 8b to 8b+7. BF16 beat b

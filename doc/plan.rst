@@ -243,9 +243,11 @@ throughput follow from the two pipeline tables when neither link holds:
   second row reaches WB one edge later. The beat is rounded to nearest even on
   its way into the release FIFO, and a 1-beat result leaves in cycle 9, at the
   bound. An own host's forwarded 4-beat contribution sends its copy at the
-  beat rate, so the merge is free for the result soon after the last beat. The
-  latency run measures 9 cycles for it, 2 of which its first beat spends in CC
-  while the partner's contribution ahead still fills the lane queue (DR-16).
+  beat rate, so the merge is free for the result soon after the last beat. Its
+  result takes 9 cycles when two or more idle ingress cycles follow the
+  partner's 4-beat BF16 contribution, 10 after one and 11 back to back, since
+  the lanes still hold the partner's beats; a 1- to 3-beat BF16 contribution
+  right behind its partner's takes 10 (DR-16).
 - Pass-through. Stage 1 is the input register and stage 2 the output register,
   so a flit leaves two cycles after it arrives.
 

@@ -64,7 +64,7 @@ is on extracted parasitics.
 | Lookups per cycle | at least 0.98 | 1.000 | the same RTL | signoff run (bench) |
 | FP32 elements per lane and cycle | at least 0.98 | 1.000 (8 per cycle at 8 lanes) | the same RTL | signoff run (bench) |
 | Header latency | at most 6 cycles | 6 | the same RTL | signoff run (bench) |
-| Result latency | at most 9 cycles | 9 (BF16, also an own host's forwarded 4-beat BF16 contribution), 8 (FP32, INT32) | the same RTL | signoff run (bench); DR-16 in doc/design_review.rst |
+| Result latency | at most 9 cycles | 9 (BF16), 8 (FP32, INT32); an own host's forwarded 4-beat BF16 contribution: 9 with two or more idle ingress cycles after the partner's 4-beat BF16 contribution, 10 after one, 11 back to back | the same RTL | signoff run (bench); DR-16 in doc/design_review.rst |
 | Pass-through latency | exactly 2 cycles | 2 | the same RTL | signoff run (bench) |
 | Outline | width 1.2 x height, 48% at start | 235.440 x 196.560 um die, 47.8% at start at freeze, 48.7% with the lane queue; frozen | the same outline | runs/full_route.rst, runs/closure_route.rst |
 | Layers | signals M1 to M7, M8 and M9 power | signal wires on M2 to M7 (1.017 m), none on M8 or M9; supply pins on M9 | signal wires on M2 to M7 (1.048 m), none on M8 or M9 | signoff run, tools/check_floorplan.py |
