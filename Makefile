@@ -200,6 +200,15 @@ checks: reset-sim vt-mix clock-report scan-sim floorplan-check
 reset-sim:
 	$(PYTHON) tools/reset_sim.py
 
+# A measurement for the run record, not a check: how often random port stimulus reaches a lane (runs/rtl_check.rst).
+.PHONY: random-ports
+random-ports:
+	mkdir -p build/random-ports
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module random_ports -j 4 \
+	  --Mdir build/random-ports tools/random_ports.sv rtl/*.sv tb/models/*.v -o random_ports > build/random-ports/build.log
+	build/random-ports/random_ports | grep '^RANDOM PORTS'
+	build/random-ports/random_ports +dst_match | grep '^RANDOM PORTS'
+
 vt-mix: $(STAMPS)/final.done
 	openroad -python -exit tools/check_vt.py $(RESULTS)/6_final.odb
 

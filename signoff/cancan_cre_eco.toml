@@ -68,9 +68,10 @@ reason = "flops are swapped for scan flops and stitched into chains after synthe
 
 # MERGED REGISTERS
 # Each lane's x1_exponent_next[0] equals its x1_exponent_prior[0] (adding and subtracting one both invert bit 0 of
-# the issued exponent), and synthesis keeps one register for both. Without this entry the equivalence check left
-# the registers behind the 8 merged ones unmatched in full runs (out rebuild: 207 of 18,056); with it, on the
-# placed netlist of the second rebuild, it passed 7 of 7 items (out try_rtl_a, runs/second_rebuild.rst).
+# the issued exponent), and synthesis keeps one register for both. The registers behind the 8 merged ones sit
+# behind the lanes' clock gates, which 20,000 cycles of random port stimulus did not open (make random-ports), so
+# the rtl check passes only when ABC proves them. It did in every run with its conflict limit at 3,000, with or
+# without this entry; runs that lowered the limit left them unproved (runs/empty_folder.rst).
 [[retimed]]
 registers = ["g_lane*.u_lane.x1_exponent_next[0]"]
 reason = "synthesis merges each lane's x1_exponent_next[0] with the equal x1_exponent_prior[0]"
