@@ -377,8 +377,12 @@ Open items
 Neither revision has an open sign-off item (out build/signoff/full and
 build/signoff/eco, SIGNOFF PASS, on release 1.0). The change order has
 0.071 ps of setup at SS, on the lane X2 loop, after its whole-block route.
-``make signoff`` on release 1.0 reused revisions built from committed files
-with the same stage inputs, and has not been run from an empty build folder.
+``make signoff`` from an empty build folder on release 1.0's stage inputs
+rebuilt both revisions with the same figures and gave SIGNOFF PASS on both,
+with the release bars too (run record make signoff from an empty build
+folder, and the rtl check's merged registers). The rtl check's error in a
+base run made beside the change order's route on another rebuild was not
+reproduced, and its cause is not known (same run record).
 One row of the project's own stays in ``signoff/pending``:
 
 ================================================ ================================================

@@ -18,13 +18,43 @@ The build
 ``make signoff`` ran in the project's checkout from 20:38 on 2026-12-23, on commit 1d70240 (release 1.0's stage
 inputs; the later commits of this session change documents, the run records, a comment in the sign-off
 configurations and a measurement target of the Makefile, none of them a stage input), with ``build/`` linked to
-an empty folder and a 24 GB swap file.
+an empty folder and a 24 GB swap file. Its sign-off runs read the configurations as committed in 779940e, which
+changed a comment in them.
 
 The base was built from nothing in 2 h 42 min (20:38 to 23:20). Stage times from the flow's logs: synthesis
 3.7 minutes, global placement 8.6, placement repair 2.4, detailed placement 3.3, clock tree 8.1, global route
 30.5, detailed route 75.2 minutes on 14 threads (peak 48.5 GB), finish report 7.1. The router's markers per
 iteration were those of the fourth build: 39,957, 5,599, 4,133, 131, 9, 2, 2, 1, 0. The finish report gave
 setup +5.46 ps at SS, as on the fourth build.
+
+``make eco`` followed inside the same run (23:20 to 00:36, 76 minutes): placement as on every earlier build
+(562 added, 412 resized, 545 moved, none removed, 1,519 of 129,977 instances, 1.17%), the whole-block route from
+the change order's guides with the same markers as release 1.0's (40,942, 5,814, 4,367, 120, 2, 0; 23:24 to
+00:29), 58,729 nets spliced back, finish report setup +0.07 ps at SS.
+
+``make signoff`` ended with rc 0 at 01:39, 5 h 01 min after it began (peak resident set 48.8 GB):
+
+================================= ======================================= ========================================
+Step                              Base (out under build/signoff/)         Change order
+================================= ======================================= ========================================
+``signoff run --record -j 6``     full: SIGNOFF PASS, 28 passed           eco: SIGNOFF PASS, 29 passed
+(00:36 to 01:06)                  setup +5.458 ps SS, hold +2.047 ps FF   setup +0.071 ps SS, hold +6.768 ps FF
+``signoff run --release -j 6``    full-release: SIGNOFF PASS, 29 passed,  eco-release: SIGNOFF PASS, 30 passed,
+(01:06 to 01:39)                  record 24 of 24 figures equal           record 25 of 25 figures equal
+Reset simulation                  14 passed                               the same RTL
+Vt mix                            SLVT 1.11% (1,449 cells)                SLVT 1.11%
+Scan shift, 16 chains             18 passed                               18 passed
+Floorplan and scan targets        117 passed
+Corridor                          600 of 600 M4 and M6 tracks clear
+ECO limits                                                                18,193 flops, clock gates and macros in
+                                                                          place; the broken copy fails (2 of
+                                                                          18,193)
+Views and read-back               written and read back, all pass         written and read back, all pass
+================================= ======================================= ========================================
+
+Lock passed in all four runs, the checkout having the locked limits beside it. The record in runs/signoff.csv
+came out unchanged, every figure equal to release 1.0's. ``make eco-slack`` gave release 1.0's table to the
+tenth of a picosecond (README, Change order).
 
 The rtl check: what it does
 ---------------------------
@@ -87,17 +117,33 @@ Every run proved 18,064 of the RTL's 18,112 registers and left the same 49 compa
 ``wd_in[59]``), none of them behind the merged registers. The ``[[retimed]]`` entry changed nothing in a run at
 this effort (try_rtl_a against try_rtl_i: the same points.txt).
 
+In the full runs of ``make signoff`` the rtl check passed too, 7 of 7 items, on the base (out full, 1,769 s;
+out full-release) and on the change order (out eco, 1,809 s; out eco-release), with the same 49 points.
+
+The mutants check writes its proofs into the same rtl/ folder, as rtl/abc.aig with ``-C 100``. A watch of
+rtl/abc.log.cmd during out full saw 25 such commands on small AIGs (8 to 12 kB) from 00:56 to 01:03, the mutants
+check passing at 1,610 s, and then the rtl check's one command with ``-C 3000`` on its 312 kB AIG at 01:03:06.
+``signoff run --only rtl,mutants`` on the placed database (out try_rtl_mut, 01:26) showed the same order: 61
+mutant proofs from 01:29:47, then the rtl check's at 01:34:57; both passed. So a conflict limit of 100 read in
+rtl/ after a full run is a mutant's proof, and the earlier records that read it as the rtl check's lowered effort
+(runs/fix_stage.rst) may have read the mutants check's file.
+
 Cause, as far as these runs show
 --------------------------------
 
-The error was not reproduced: no run here left ABC at a lower effort. Earlier full runs that shared the machine
-ran ABC with a conflict limit of 100 and left the registers behind the merged ones unproved, with the entry
-(runs/fix_stage.rst) and without it (runs/rebuild.rst). The reported run took 5,790 s against about 290 s here,
-which points to the same lowered effort, under which the merged registers' fan-out is not proved and random
-port stimulus does not move it. What sets the lower effort was not found: neither busy processes, held memory,
-a low patience nor the change order's route beside an rtl-only run brought it about.
+The reported error was not reproduced: sixteen runs of the check on this session's builds passed,
+four of them inside ``make signoff`` and one beside the change order's detailed route. What is established:
 
-The cause in the project is the merged register: with it, the 223 registers can only be proved, at the full
-effort. Keeping both registers in synthesis, so that every RTL register has its partner by name and no
-``[[retimed]]`` entry is needed, changes the netlist and needs both revisions built and closed again; it was not
-done in this session, and how to keep the pair through synthesis has not been worked out.
+- the registers behind the merged ``x1_exponent_next[0]`` pass only by proof, since random port stimulus does not
+  reach the lanes (``make random-ports``);
+- every run seen here proved them with ABC at a conflict limit of 3,000, with or without the entry.
+
+What made the reported run leave them to the random cycles, in 5,790 s against 280 to 1,809 s here, was not
+found. Two explanations fit and neither was seen: a proof left incomplete in a slower run, or the rtl and
+mutants checks, which share rtl/abc.aig, abc.rest.aig and abc.cases, overlapping so that one reads the other's
+files. The second would lie in the command itself.
+
+The cause in the project is the merged register: with it, those registers can only be proved. Keeping both
+registers in synthesis, so that every RTL register has its partner by name and no ``[[retimed]]`` entry is
+needed, changes the netlist and needs both revisions built and closed again; it was not done in this session,
+and how to keep the pair through synthesis has not been worked out.

@@ -56,3 +56,7 @@ fourth_build,eco_route,,,,,642,,make eco with flow/eco_plain.tcl: 1519 of 129977
 fourth_build,signoff_release,5.458,0,2.047,,0,,signoff --release out release: PASS (29 checks; record 24 of 24 figures equal); no marker outside the stock classes in 96 of 480 windows
 release,eco_route,0.07,0,,,0,,make eco with the whole block routed again from its guides (flow/eco_plain.tcl at a2da8bb): router 40942 then 0 markers after iteration 5 in 68 min; 58729 nets spliced; finish report setup +0.07 ps at SS (runs/release.rst)
 release,eco_signoff,0.071,0,6.768,,0,,signoff out eco4: PASS (30 checks); routing drc lvs pass; 1.2704% changed by sign-off's count
+empty_folder,final,5.46,0,,,,,make signoff from an empty build folder: base in 2 h 42 min; router 39957 then 0 markers after iteration 8 as on the fourth build (runs/empty_folder.rst)
+empty_folder,eco_route,0.07,0,,,0,,make eco inside the same make signoff: 76 minutes; router 40942 then 0 markers after iteration 5 as in release 1.0
+empty_folder,signoff_release,5.458,0,2.047,,0,,make signoff rc 0 in 5 h 01 min: full and full-release PASS (28 and 29 checks; record 24 of 24); rtl check passed in every run
+empty_folder,eco_signoff_release,0.071,0,6.768,,0,,eco and eco-release PASS (29 and 30 checks; record 25 of 25)

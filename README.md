@@ -18,10 +18,13 @@ corridor as the empty band at the bottom left.
 clone of that commit (runs/release.rst): `signoff run` gave **SIGNOFF PASS** on the base (out build/signoff/full,
 27 checks passed) and on the change order (out build/signoff/eco, 28 passed), the runs with the release bars gave
 **SIGNOFF PASS** on both (out full-release and eco-release, the record's 24 and 25 figures equal), and the
-project's own checks of both revisions passed. The clone's build folder held the base
-that `make final` had built from an empty folder (flow of commit fca04ca, whose stage inputs equal a2da8bb's) and
-the change order that `make eco` had built from a2da8bb's files, so make rebuilt neither. A run of `make signoff`
-from an empty build folder has not been made on this commit (about 5 h 30 min).
+project's own checks of both revisions passed. That run reused revisions built earlier from the same stage
+inputs. `make signoff` has since run from an empty build folder on release 1.0's stage inputs (commit 1d70240,
+sign-off configurations of 779940e; runs/empty_folder.rst): it rebuilt both revisions with the same router
+markers and slack, and gave SIGNOFF PASS on both, with the release bars too (outs full, eco, full-release and
+eco-release; record 24 of 24 and 25 of 25 figures equal), rc 0 in 5 h 01 min. The rtl check, which had given
+ERROR in a base run made beside the change order's route on another rebuild, passed in all sixteen runs of this
+session; the cause of that error was not found (Open items).
 
 The base's figures equal those of its earlier full runs to the last digit (out rebuild2, rebuild3 and release;
 runs/second_rebuild.rst, runs/third_rebuild.rst, runs/make_signoff.rst). The change order is now routed as a
@@ -139,13 +142,13 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 | `make signoff` | every stage to GDS and the ECO revision; then `signoff run --record` on both revisions side by side with the views and the project's own checks of both beside them; if both pass, `signoff run --release` on each |
 | `make picture` | the routed layout's picture in runs/ |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, Vt mix, floorplan and scan targets, clock skew and insertion at each corner |
+| `make random-ports` | a measurement, not a check: the RTL under random values on every input for 20,000 cycles, counting lane 0's clock-gate enables and result changes (tools/random_ports.sv) |
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 Detailed routing runs on 14 threads and needs about 48 GB (47.7 GB on the rebuilt base): give a machine of 47 GB a swap file of 24 GB first.
-On the fourth build, `make final` ran from an empty build folder to GDS in 2 h 54 min (17:59 to 20:54, detailed
-routing 67 minutes on 14 threads; runs/make_signoff.rst). `make eco` then took 89 minutes (runs/release.rst), and
-`make signoff` on release 1.0 found both revisions built and took 4,238 s (02:01 to 03:11) for the sign-off runs, views and
-checks. From an empty build folder `make signoff` would take about 5 h 30 min on this machine (2 h 54 min, 89 minutes and 71 minutes).
+From an empty build folder `make signoff` took 5 h 01 min on this machine (runs/empty_folder.rst): the base in
+2 h 42 min (detailed routing 75 minutes on 14 threads, peak 48.5 GB), the change order in 76 minutes, the
+sign-off runs with views and checks in 30 minutes and the runs with the release bars in 33.
 
 ## Layout of the repository
 
@@ -169,8 +172,13 @@ from its macro column and the egress unit fills the middle of the slices; four a
 moved west, lane seeding, the release FIFO fenced east) did not help (runs/lane_placement.rst,
 runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29). Still to do:
 
-- `make signoff` from an empty build folder on release 1.0 (about 5 h 30 min). The release run reused the base
-  built from an empty folder with the same stage inputs and the change order built from the release's files
-  (runs/release.rst).
+- The rtl check's error on another empty-folder rebuild ("nothing behind [[retimed]] changed in the random
+  cycles", in a base run made beside the change order's route) was not reproduced: sixteen runs here passed,
+  each proving the lanes' registers behind the merged `x1_exponent_next[0]` with ABC at a conflict limit of
+  3,000. Random port stimulus does not reach a lane (`make random-ports`: no lane clock-gate enable in 20,000
+  cycles), so these registers pass only by proof. What left them unproved in that run is not known; the rtl and
+  mutants checks share their ABC files in the out folder's rtl/, which was not seen to matter here. Keeping the
+  pair of registers through synthesis would remove the dependence, at the cost of building and closing both
+  revisions again; not done (runs/empty_folder.rst).
 - The change order has 0.071 ps of setup at SS after its whole-block route. The repair stage's flavour swaps
   could win margin back on the routed database without new wires; they were not run, since sign-off passed.
