@@ -260,7 +260,7 @@ $(ECO_STAMPS)/eco_place.done: $(STAMPS)/final.done $(ECO_STAMPS)/eco_place.sum
 # (flow/eco_splice.tcl), then the flow's final report.
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco_place.done $(ECO_STAMPS)/eco.sum
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_export.tcl RUN_LOG_NAME_STEM=6_eco_export
-	rm -f $(ECO_RESULTS)/6_eco_plain* $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_eco_plain* $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_spliced.odb
 	$(ORFS_ECO) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_plain.tcl RUN_LOG_NAME_STEM=6_eco_plain
 	$(PYTHON) tools/def_routed_diff.py $(ECO_RESULTS)/6_eco_placed.def $(ECO_RESULTS)/6_eco_plain_final.def \
 	  --out $(ECO_RESULTS)/6_eco_plain_changed.txt
@@ -269,14 +269,28 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco_place.done $(ECO_STAMPS)/eco.sum
 	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' do-6_report
 	touch $@
 
-$(ECO_STAMPS)/gds.done: $(ECO_STAMPS)/eco.done $(ECO_STAMPS)/gds.sum
+# The change order's flavour repair (flow/eco_repair.tcl, design review DR-42): swaps chosen on the extracted
+# spliced database with the change order's budgets, applied in a session with only the database loaded, then the
+# flow's final report again. The spliced database is kept as 6_1_spliced.odb, so that the stage can run again.
+SECTIONS_eco_repair := ECOREPAIR
+INPUTS_eco_repair = flow/eco_repair.tcl flow/eco_repair_apply.tcl constraints/func.sdc constraints/eco.sdc
+
+$(ECO_STAMPS)/eco_repair.done: $(ECO_STAMPS)/eco.done $(ECO_STAMPS)/eco_repair.sum
+	[ -f $(ECO_RESULTS)/6_1_spliced.odb ] || cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_spliced.odb
+	$(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair_apply.tcl RUN_LOG_NAME_STEM=6_eco_repair_apply
+	if [ -s $(ECO_RESULTS)/6_2_repair_swaps.txt ]; then $(ORFS_ECO) DONT_USE_CELLS='$(DONT_USE)' do-6_report; \
+	else echo "ECO REPAIR: no swap, the change order's final report kept"; fi
+	touch $@
+
+$(ECO_STAMPS)/gds.done: $(ECO_STAMPS)/eco_repair.done $(ECO_STAMPS)/gds.sum
 	$(PYTHON) tools/def_stubs.py $(ECO_RESULTS)/6_final.def
 	$(PYTHON) tools/def_stubs.py $(ECO_RESULTS)/6_final.def --check
 	$(ORFS_ECO) do-gds
 	touch $@
 
 # Flops, clock gates and macros in place, then the same check on a copy with one flop moved and one resized.
-eco-check: $(ECO_STAMPS)/eco.done
+eco-check: $(ECO_STAMPS)/eco_repair.done
 	openroad -python -exit tools/check_eco.py $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
 	openroad -python -exit tests/cases/break_eco.py $(ECO_RESULTS)/6_final.odb $(ECO)/broken.odb
 	! openroad -python -exit tools/check_eco.py $(RESULTS)/6_final.odb $(ECO)/broken.odb
@@ -289,7 +303,7 @@ SLACK_DB=$(1) SLACK_SPEF=$(2) SLACK_SDC='$(3)' SLACK_CORNER=$(4) SLACK_LIBS='$(c
 endef
 
 .PHONY: eco-slack
-eco-slack: $(ECO_STAMPS)/eco.done
+eco-slack: $(ECO_STAMPS)/eco_repair.done
 	$(call port_slack,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,constraints/func.sdc,SS)
 	$(call port_slack,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,constraints/func.sdc constraints/eco.sdc,SS)
 	$(call port_slack,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,constraints/func.sdc constraints/eco.sdc,SS)
@@ -379,8 +393,8 @@ signoff: $(STAMPS)/gds.done
 	fi; \
 	exit $$status
 
-eco-vt-mix: $(ECO_STAMPS)/eco.done
+eco-vt-mix: $(ECO_STAMPS)/eco_repair.done
 	openroad -python -exit tools/check_vt.py $(ECO_RESULTS)/6_final.odb
 
-eco-scan-sim: $(ECO_STAMPS)/eco.done
+eco-scan-sim: $(ECO_STAMPS)/eco_repair.done
 	$(PYTHON) tools/scan_shift.py $(ECO_RESULTS)/6_final.v --work build/scan-eco

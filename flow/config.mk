@@ -123,3 +123,9 @@ export ECO_SLEW_MARGIN = 30
 export ECO_CAP_MARGIN = 20
 # Last iteration of the change order's detailed route (flow/eco_plain.tcl), as in the base's route.
 export ECO_PLAIN_END_ITER = 64
+# ECOREPAIR
+# Margins of the change order's flavour repair on its extracted routed database (flow/eco_repair.tcl), with
+# the change order's budgets, in ps. Its whole-block route took the base's setup at SS from +5.46 to +0.071 ps.
+export ECO_REPAIR_SETUP_MARGIN = 3
+export ECO_REPAIR_HOLD_MARGIN = 5
+export ECO_REPAIR_HOLD_SETUP_GUARD = 40
