@@ -545,3 +545,20 @@ run that showed it fixed.
        (out eco4).
      - runs/make_signoff.rst (attempts 1 and 2 of the incremental route);
        runs/release.rst (the whole route and out eco4)
+   * - DR-42
+     - The change order's whole-block route (DR-41) took setup at SS from
+       +5.46 ps on the base to +0.071 ps, at
+       ``g_lane[2].u_lane/result[23]`` on the lane X2 loop. The change order
+       had no repair after its route, so a route a few picoseconds worse
+       would have missed the clock with nothing left to mend it.
+     - low
+     - A flavour repair stage follows the change order's route
+       (flow/eco_repair.tcl, ``make eco``): the base's repair, on the
+       extracted spliced database with the change order's budgets, swapping
+       logic cells one threshold-voltage flavour faster for setup under 3 ps
+       or slower for hold under 5 ps. Registers, clock gates and the clock
+       network keep their cells, as the change order's limits want, and no
+       wire moves. On release 1.0's change order it swapped one cell
+       (``g_lane[2].u_lane/_10725_``, AO211x2 LVT to SLVT) and took setup at
+       SS to +4.31 ps.
+     - runs/eco_repair.rst

@@ -19,6 +19,11 @@ signoff). Both revisions are signed off in release 1.0 (commit a2da8bb):
 ``make signoff`` on that commit gave SIGNOFF PASS for the base (out
 build/signoff/full) and for the change order (out build/signoff/eco), run
 record Change order routed as a whole, and make signoff on release 1.0.
+The change order has since gained a flavour repair stage after its route,
+with which ``make signoff`` gave SIGNOFF PASS on both revisions, with the
+release bars too, and raised its setup at SS from 0.071 to 4.31 ps (run
+record The change order's flavour repair, and make signoff with it); only
+that figure, its changed share and its power in the last digits moved.
 Every figure below names the run that measured it. Where a figure comes from an
 earlier base (the fixed base, run records Closure route and Last fixes on the
 routed base, sign-off out build/signoff/fix3), it says so; the rebuilt bases
@@ -375,14 +380,20 @@ Open items
 ----------
 
 Neither revision has an open sign-off item (out build/signoff/full and
-build/signoff/eco, SIGNOFF PASS, on release 1.0). The change order has
-0.071 ps of setup at SS, on the lane X2 loop, after its whole-block route.
+build/signoff/eco, SIGNOFF PASS, on release 1.0, and again with the change
+order's repair stage). The change order has 4.31 ps of setup at SS, on the
+lane X2 loop, after its whole-block route and its repair (0.071 ps before
+the repair).
 ``make signoff`` from an empty build folder on release 1.0's stage inputs
 rebuilt both revisions with the same figures and gave SIGNOFF PASS on both,
 with the release bars too (run record make signoff from an empty build
 folder, and the rtl check's merged registers). The rtl check's error in a
 base run made beside the change order's route on another rebuild was not
-reproduced, and its cause is not known (same run record).
+reproduced. The registers that it named lie behind a pair of lane
+registers that synthesis merges, and the check's verdict on them rests on
+its proof finishing. A fix that keeps one register in the RTL is being built
+and is not closed (run record One register for the lanes' exponent bit 0);
+it changes the netlist, so the views will change with it.
 One row of the project's own stays in ``signoff/pending``:
 
 ================================================ ================================================

@@ -3,9 +3,9 @@ synthesis_vt,synth,,,,,,10166,LVT RVT SLVT in synthesis gave 26.2% SLVT cells; S
 first_placement,place,0.9,0,-0.1,0,,14291,func SDC at SS with ideal clocks; hold at FF with ideal clocks; overflow from a global route of the placed cells
 macro_clocks_detached,cts,-74.3,-2156,,,,,trial tree on the first placement with the macro clock pins taken off for the build; no repair; macros clocked 762 to 949 ps at SS against 299 to 383 for registers
 macro_clocks_gated,cts,0.14,0,10.0,,,,trial tree on the first placement with the macro clock pins on their gates; setup and hold repair after the tree (2310 hold buffers); estimated parasitics
-second_placement,place,28.3,0,-13.5,0,,15135,func SDC at SS with ideal clocks; 100857 cells synthesized, 106905 placed; 16 scan chains stitched
+second_placement,place,28.3,0,-13.5,0,,15135,"func SDC at SS with ideal clocks; 100857 cells synthesized, 106905 placed; 16 scan chains stitched"
 first_route,cts,0.10,0,-73.8,,,16707,121998 cells (105866 placed); 2107 clock buffers; hold repair with BUFx2 only stopped at 3444 failing endpoints after 12576 buffers; estimated parasitics
-first_route,global_route,-311.2,-37610,,0,,,global-route parasitics before the repair in flow/post_grt.tcl; 546 failing setup endpoints, lane X2 loop worst; 30.3% routing usage
+first_route,global_route,-311.2,-37610,,0,,,"global-route parasitics before the repair in flow/post_grt.tcl; 546 failing setup endpoints, lane X2 loop worst; 30.3% routing usage"
 full_route,place,6.32,0,,,,15504,RTL 5c41638; 103230 cells synthesized; 110108 placed (13441 buffers); func SDC at SS with ideal clocks; die 235.440 x 196.560 um; lanes 10 to 110 um off their columns (runs/lane_placement.rst)
 full_route,cts,-0.04,-0.08,-23.3,,,,repair after the tree with HB cells free: hold from -90.5 ps on 12772 endpoints to -23.3 ps; +5.2% cell area; port registers within 64.6 ps of their mean at SS (derates off)
 full_route,global_route,-2.27,-5.11,1.99,0,,,0 overflow at 29.9% usage; -116.1 ps on 408 endpoints before repair; setup repair 45 min (289 buffers; 1029 Vt swaps; SLVT 1.40%); hold repair 15 min; figures after legalization
@@ -60,3 +60,6 @@ empty_folder,final,5.46,0,,,,,make signoff from an empty build folder: base in 2
 empty_folder,eco_route,0.07,0,,,0,,make eco inside the same make signoff: 76 minutes; router 40942 then 0 markers after iteration 5 as in release 1.0
 empty_folder,signoff_release,5.458,0,2.047,,0,,make signoff rc 0 in 5 h 01 min: full and full-release PASS (28 and 29 checks; record 24 of 24); rtl check passed in every run
 empty_folder,eco_signoff_release,0.071,0,6.768,,0,,eco and eco-release PASS (29 and 30 checks; record 25 of 25)
+eco_repair,eco_repair,4.31,0,6.77,,,,flow/eco_repair.tcl on the change order's spliced database: 1 swap (AO211x2 LVT to SLVT on the g_lane[2] X2 loop); setup at SS +0.07 to +4.31 ps (runs/eco_repair.rst)
+eco_repair,signoff_release,5.458,0,2.047,,0,,make signoff with the repair stage on the kept build (1 h 32 min): full and full-release PASS (28 and 29 checks; record 24 of 24)
+eco_repair,eco_signoff_release,4.311,0,6.768,,0,,eco and eco-release PASS (29 and 30 checks; record 25 of 25); 1.2712% changed by sign-off's count

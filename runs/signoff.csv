@@ -32,7 +32,7 @@ cancan_cre_eco,bench_result_latency_cycles,9
 cancan_cre_eco,cell_area_um2,18157.4
 cancan_cre_eco,core_area_um2,45349.6
 cancan_cre_eco,die_area_um2,46278.1
-cancan_cre_eco,eco_changed_cells_pct,1.27041
+cancan_cre_eco,eco_changed_cells_pct,1.27118
 cancan_cre_eco,excepted_endpoints,8
 cancan_cre_eco,exceptions,4
 cancan_cre_eco,fp32_elements_per_lane_cycle,1
@@ -40,7 +40,7 @@ cancan_cre_eco,hold_slack_ns,0.006768
 cancan_cre_eco,max_delays_ns,11.25
 cancan_cre_eco,period_ns,1.25
 cancan_cre_eco,power_mw,146.611
-cancan_cre_eco,setup_slack_ns,7.1e-05
+cancan_cre_eco,setup_slack_ns,0.004311
 cancan_cre_eco,synth_cells,105680
 cancan_cre_eco,timed_endpoints,77344
 cancan_cre_eco,wire_length_um,1.0482e+06

@@ -1,0 +1,79 @@
+One register for the lanes' exponent bit 0, built from an empty folder (not finished)
+=====================================================================================
+
+The rtl check's error on an empty-folder rebuild ("nothing behind [[retimed]] changed in the random cycles",
+runs/empty_folder.rst) comes from the pair of registers that synthesis merges in every lane:
+``x1_exponent_next[0]`` and ``x1_exponent_prior[0]`` both hold the inverse of bit 0 of the issued exponent. The
+``[[retimed]]`` entry that lists the merged register makes the check want the random cycles to move what lies
+behind it wherever its proof leaves those registers, and random port stimulus never reaches a lane. Without the
+entry, the check left the same registers unmatched in the first rebuild's runs (runs/rebuild.rst). Either way the
+verdict rests on ABC proving the lanes' registers.
+
+This run tries the fix at that cause: the RTL keeps one register, so that synthesis has nothing to merge and
+the check matches every register by name.
+
+The change
+----------
+
+Commit 7b34a38 on branch ``keep-pair`` (not on main): in rtl/cre_lane.sv, ``x1_exponent_next`` is declared
+``[7:1]`` and loaded with bits 7 to 1 of the incremented exponent, and the lanes' one-above compare reads
+``{x1_exponent_next, x1_exponent_prior[0]}``. The ``[[retimed]]`` entry is taken out of both sign-off
+configurations. No line is added or removed, and the function is unchanged. The three lines, as changed::
+
+    logic [7:1]  x1_exponent_next; // bit 0 would equal x1_exponent_prior[0], which serves for both
+    x1_exponent_next <= 7'((issue_raw[30:23] + 8'd1) >> 1);
+    info.one_above = word[30:23] == {x1_exponent_next, x1_exponent_prior[0]};
+
+Checks on the RTL
+-----------------
+
+- ``.ci/run`` on a clean clone of 7b34a38 with an empty HOME: 14 passed, 0 failed, rc 0 in 1,092 s; on 638bfe3
+  (the change order's repair stage added, runs/eco_repair.rst) 14 passed in 1,246 s. In both, bench 14 of 14,
+  coverage 3 of 3, mutants 2 of 2 with the same three survivors as before (20, 97 and 102).
+- The rtl check alone on the placed database that this CI run built (3_3_place_gp.odb, scan flops stitched),
+  with the configuration of 7b34a38 and only the database path changed (``signoff run ... --only rtl -j 2``, out
+  try_rtl_unmerged): **PASS**, 7 of 7 items in 248 s. ABC at ``-C 3000`` as before; 1 of 57,700 compare points
+  left to the random cycles (the communicator table's ``wd_in[59]``), against 49 of 57,772 with the merged
+  registers in every run of runs/empty_folder.rst. The release FIFO and status-FIFO bits that those runs left
+  undecided were proved too.
+
+What the change does to synthesis
+---------------------------------
+
+Synthesis maps each lane with ABC on its own, and the change altered every lane's mapping, though the logic is
+the same. Three ways of writing the one register were synthesised (``make synth`` in scratch folders), with the cells of
+each lane module from the synthesis report:
+
+=============================================== ==========================================
+RTL                                             Cells per lane (lane 0 / lanes 1 to 6 / 7)
+=============================================== ==========================================
+release 1.0 (the pair, merged by synthesis)     6,560 / 6,746 / 6,760
+``7'((exponent + 1) >> 1)`` (commit 7b34a38)    6,655 / 6,733 / 6,567
+a named 8-bit sum, bits 7 to 1 taken            6,552 / 6,489 / 6,681
+``exponent[7:1] + exponent[0]``                 6,753 / 6,539 / 6,702
+=============================================== ==========================================
+
+None repeats release 1.0's mapping, so the fix cannot keep the signed-off layout: both revisions must be built and
+closed again.
+
+The build
+---------
+
+``make signoff`` in a clean clone of the branch (commit 638bfe3, with the change order's repair stage), with an
+empty build folder, from 03:01 (restarted at 03:17 to take in commit 638bfe3; synthesis and floorplan kept):
+
+=============================== ====================== ======================
+Stage, worst setup at SS        Commit 638bfe3          Release 1.0 (empty
+                                                        folder run)
+=============================== ====================== ======================
+placement (signoff SDC, ideal   -24.54 ps, TNS -116.1  +32.41 ps, TNS 0
+clocks)                         ps, lane X2 loop
+clock tree, after its repair    -4.67 ps               -4.95 ps
+global route, after its repair  -11.71 ps, no overflow -23.81 ps, no overflow
+                                wire 1,223,203 um      wire 1,253,137 um
+=============================== ====================== ======================
+
+The change order's sign-off runs beside the base's held 41 GB (runs/eco_repair.rst), so this build's detailed
+route, which began at 04:35, was stopped at 04:37 (SIGSTOP, at 2 GB) while those runs went on, and resumed at
+05:55. The later stages are not finished at the time of writing; nothing of this build is signed off, and none
+of its files is on main.

@@ -14,23 +14,26 @@ the file keeps its older name): each unit in its own highlight colour, the lanes
 around the 16 accumulator macro columns (right), the communicator-table macros at the top left, and the ECO
 corridor as the empty band at the bottom left.
 
-**Status: both revisions are signed off, and release 1.0 is commit a2da8bb.** `make signoff` ran on a clean
-clone of that commit (runs/release.rst): `signoff run` gave **SIGNOFF PASS** on the base (out build/signoff/full,
-27 checks passed) and on the change order (out build/signoff/eco, 28 passed), the runs with the release bars gave
-**SIGNOFF PASS** on both (out full-release and eco-release, the record's 24 and 25 figures equal), and the
-project's own checks of both revisions passed. That run reused revisions built earlier from the same stage
-inputs. `make signoff` has since run from an empty build folder on release 1.0's stage inputs (commit 1d70240,
-sign-off configurations of 779940e; runs/empty_folder.rst): it rebuilt both revisions with the same router
-markers and slack, and gave SIGNOFF PASS on both, with the release bars too (outs full, eco, full-release and
-eco-release; record 24 of 24 and 25 of 25 figures equal), rc 0 in 5 h 01 min. The rtl check, which had given
-ERROR in a base run made beside the change order's route on another rebuild, passed in all sixteen runs of this
-session; the cause of that error was not found (Open items).
+**Status: both revisions are signed off.** Release 1.0 is commit a2da8bb: `make signoff` ran on a clean clone of
+it (runs/release.rst), and `signoff run` gave **SIGNOFF PASS** on the base (out build/signoff/full, 27 checks
+passed) and on the change order (out build/signoff/eco, 28 passed), the runs with the release bars gave **SIGNOFF
+PASS** on both (out full-release and eco-release, the record's 24 and 25 figures equal), and the project's own
+checks of both revisions passed. That run reused revisions built earlier from the same stage inputs. `make
+signoff` has since run from an empty build folder on release 1.0's stage inputs (commit 1d70240, sign-off
+configurations of 779940e; runs/empty_folder.rst): it rebuilt both revisions with the same router markers and
+slack, and gave SIGNOFF PASS on both, with the release bars too, rc 0 in 5 h 01 min. Since then the change order
+has a flavour repair stage after its route (commit 1b7ed2b, design review DR-42): `make signoff` with it gave
+**SIGNOFF PASS** on both revisions, with the release bars too (record 24 of 24 and 25 of 25 figures equal), and
+the change order's setup margin at SS went from 0.071 to 4.31 ps (runs/eco_repair.rst). The rtl check, which had
+given ERROR in a base run made beside the change order's route on another rebuild, passed in every run since; the
+fix at its cause is not on main yet (Open items).
 
 The base's figures equal those of its earlier full runs to the last digit (out rebuild2, rebuild3 and release;
 runs/second_rebuild.rst, runs/third_rebuild.rst, runs/make_signoff.rst). The change order is now routed as a
 whole from its guides (flow/eco_plain.tcl, design review DR-41): the router ended with no marker, and sign-off
-passed routing, drc and lvs where the earlier held-net route had failed them (out eco3, DR-39). Its setup margin
-at SS is 0.071 ps.
+passed routing, drc and lvs where the earlier held-net route had failed them (out eco3, DR-39). The route left
+0.071 ps of setup at SS; the change order's repair stage swapped one cell of that path to SLVT, for 4.31 ps
+(DR-42).
 
 `LANES` is 8 because at 4 lanes a BF16 beat spans four rows and the result misses its 9-cycle bound (design
 review DR-9), and because a whole FP32 beat must be reduced each cycle to keep the beat rate.
@@ -52,14 +55,16 @@ lane queue (flow/floorplan_size.py keeps the frozen die).
 
 ## Targets and results
 
-All figures come from `make signoff` on release 1.0 (commit a2da8bb, runs/release.rst): the base's sign-off (out
-build/signoff/full, SIGNOFF PASS, the same figures as out rebuild3), the change order's (out build/signoff/eco,
-SIGNOFF PASS), and the project's own scripts in that run where the Run column names them. Timing at SS, TT and FF
-is on extracted parasitics.
+The base's figures come from `make signoff` on release 1.0 (commit a2da8bb, runs/release.rst; out
+build/signoff/full, SIGNOFF PASS, the same figures as out rebuild3 and as the later runs of runs/empty_folder.rst
+and runs/eco_repair.rst). The change order's come from `make signoff` with its repair stage (commit 1b7ed2b,
+runs/eco_repair.rst; out build/signoff/eco, SIGNOFF PASS), which equal release 1.0's except where the table says
+so. The project's own scripts ran in those runs where the Run column names them. Timing at SS, TT and FF is on
+extracted parasitics.
 
 | Target | Specification | Base | Change order | Run |
 |---|---|---|---|---|
-| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +5.46 ps at SS, +338.6 at TT, +470.9 at FF; hold +11.9 ps at SS, +8.2 at TT, +2.05 at FF | setup +0.07 ps at SS, +341.9 at TT, +474.2 at FF; hold +13.5 ps at SS, +12.0 at TT, +6.8 at FF | signoff run |
+| Clock, mode func | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV | setup +5.46 ps at SS, +338.6 at TT, +470.9 at FF; hold +11.9 ps at SS, +8.2 at TT, +2.05 at FF | setup +4.31 ps at SS (+0.07 in release 1.0, before its repair stage), +341.9 at TT, +474.2 at FF; hold +13.5 ps at SS, +12.0 at TT, +6.8 at FF | signoff run |
 | Clock, mode shift | 10 ns | setup +5.42 ns; hold met at every corner | setup +5.42 ns; hold +6.8 ps at FF | signoff run |
 | Uncertainty | setup 30 ps, hold 8 ps | in constraints/clock.sdc | the same | |
 | Port registers near the mean clock arrival | within 5% of the period (62.5 ps) | 28.35 ps at the worst corner; none of 1,764 over | 28.0 ps at SS, 28.5 at TT, 29.0 at FF; none of 1,764 over | signoff run |
@@ -77,7 +82,7 @@ is on extracted parasitics.
 | Signal slew | at most 0.32 ns | none over | none over (worst 0.283 ns at SS) | signoff run |
 | Static IR drop | at most 2% per rail | 1.035% (7.25 mV) on the worst rail from the bump points, an estimate with the macros at 4 and 6 mW | 1.035% (7.24 mV) on VDD, 0.80% on VSS, an estimate | signoff run |
 | DRC, LVS | no class of error beyond a stock block's | DRC: no marker outside the stock classes; LVS passes; no routing marker | DRC: no marker outside the stock classes; LVS passes; no routing marker | signoff run |
-| Changed instances | at most 3% | | 1.27% by sign-off's count; 1,519 of 129,977 instances (1.17%) by flow/eco.tcl's, which leaves fill and taps out | signoff run (goals), flow/eco.tcl |
+| Changed instances | at most 3% | | 1.27% by sign-off's count (1.2712%); 1,519 of 129,977 instances (1.17%) by flow/eco.tcl's, which leaves fill and taps out, and one flavour swap by the repair stage | signoff run (goals), flow/eco.tcl, flow/eco_repair.tcl |
 | Scan | 16 chains, a shift through every chain | 18,042 scan flops, 1,127 to 1,128 a chain; the shift simulation of the rebuilt base's final netlist passes on all 16 | chains as the base's (frozen logic); the shift simulation of its final netlist passes on all 16 | make scan-sim, make eco-scan-sim, make floorplan-check |
 | Coverage | 90% lines and branches | 100% of lines (615) and branches (248) | the same RTL | signoff run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%); three survivors | the same RTL | signoff run |
@@ -107,12 +112,18 @@ Two earlier routes failed. The held-net route kept every untouched net as specia
 markers, 53 deck markers and one short where its nets met held ones (out eco3, design review DR-39). The
 incremental route with the base's wires as regular nets stopped twice with DRT-1231 on untouched flop pins (DR-41,
 runs/make_signoff.rst). Routing the whole block costs timing: setup at SS went from +5.46 ps on the base to +0.071
-ps, on the lane X2 loop.
+ps, on the lane X2 loop. The repair stage that follows the route (flow/eco_repair.tcl, design review DR-42) swaps
+logic cells one threshold-voltage flavour faster for setup under 3 ps, or slower for hold under 5 ps, on the
+extracted spliced database with the change order's budgets; registers, clock gates and the clock network keep
+their cells, and no wire moves. It swapped one cell (`g_lane[2].u_lane/_10725_`, AO211x2 LVT to SLVT) and took
+setup at SS to +4.31 ps; sign-off agrees (+4.311 ps, out eco of runs/eco_repair.rst). The stage and the final
+report after it take about 16 minutes.
 
 Worst slack on the three changed interfaces (tools/port_slack.tcl through `make eco-slack` in `make signoff` on
 release 1.0, on each revision's final database and SPEF; setup at SS, hold at FF, ps). The base's database is
 the fourth build's (flow of commit fca04ca, the same stage inputs as a2da8bb) and the change order's that of
-a2da8bb:
+a2da8bb. `make eco-slack` with the change order's repair stage gave the same table to the tenth of a picosecond
+(runs/eco_repair.rst):
 
 | Interface | Base, base budgets | Base, ECO budgets | Change order, ECO budgets |
 |---|---|---|---|
@@ -137,7 +148,7 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 | `make fix` | the last fixes on the routed base (flow/fix.tcl): delay cells for hold, clock pins moved to nearer leaves for clock-pin slew and port skew; the changed nets routed with every other net held, then the router's checker on the spliced database and up to two more rounds for the nets of its markers (flow/route_check.tcl); nothing is routed when nothing changed |
 | `make views` | the hand-off views of both revisions (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in build/views/, named `cancan_cre.*` and `cancan_cre_eco.*` |
 | `make views-check` | each Liberty view and the LEF read back as a macro, with the setup and clock-to-output arcs of twelve ports against the block's own timing |
-| `make eco` | the change-order revision, a script on the base's final database, into build/eco/; its detailed route draws the whole block again from the change order's guides |
+| `make eco` | the change-order revision, a script on the base's final database, into build/eco/; its detailed route draws the whole block again from the change order's guides, and a flavour repair follows it (flow/eco_repair.tcl) |
 | `make eco-check`, `make eco-slack` | the change order's limits on flops, clock gates and macros (and the same check failing on a broken copy); worst slack of the changed interfaces on both revisions |
 | `make signoff` | every stage to GDS and the ECO revision; then `signoff run --record` on both revisions side by side with the views and the project's own checks of both beside them; if both pass, `signoff run --release` on each |
 | `make picture` | the routed layout's picture in runs/ |
@@ -148,7 +159,9 @@ Verilator, Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff
 Detailed routing runs on 14 threads and needs about 48 GB (47.7 GB on the rebuilt base): give a machine of 47 GB a swap file of 24 GB first.
 From an empty build folder `make signoff` took 5 h 01 min on this machine (runs/empty_folder.rst): the base in
 2 h 42 min (detailed routing 75 minutes on 14 threads, peak 48.5 GB), the change order in 76 minutes, the
-sign-off runs with views and checks in 30 minutes and the runs with the release bars in 33.
+sign-off runs with views and checks in 30 minutes and the runs with the release bars in 33. The change order's
+repair stage, added since, takes about 16 minutes more (runs/eco_repair.rst). The two sign-off runs with the views
+beside them held 41 GB of memory: start no detailed route beside them.
 
 ## Layout of the repository
 
@@ -173,12 +186,12 @@ moved west, lane seeding, the release FIFO fenced east) did not help (runs/lane_
 runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29). Still to do:
 
 - The rtl check's error on another empty-folder rebuild ("nothing behind [[retimed]] changed in the random
-  cycles", in a base run made beside the change order's route) was not reproduced: sixteen runs here passed,
-  each proving the lanes' registers behind the merged `x1_exponent_next[0]` with ABC at a conflict limit of
-  3,000. Random port stimulus does not reach a lane (`make random-ports`: no lane clock-gate enable in 20,000
-  cycles), so these registers pass only by proof. What left them unproved in that run is not known; the rtl and
-  mutants checks share their ABC files in the out folder's rtl/, which was not seen to matter here. Keeping the
-  pair of registers through synthesis would remove the dependence, at the cost of building and closing both
-  revisions again; not done (runs/empty_folder.rst).
-- The change order has 0.071 ps of setup at SS after its whole-block route. The repair stage's flavour swaps
-  could win margin back on the routed database without new wires; they were not run, since sign-off passed.
+  cycles", in a base run made beside the change order's route) was not reproduced: every run since passed
+  (twenty, runs/empty_folder.rst and runs/eco_repair.rst), each proving the lanes' registers behind the merged
+  `x1_exponent_next[0]` with ABC at a conflict limit of 3,000. Random port stimulus does not reach a lane
+  (`make random-ports`: no lane clock-gate enable in 20,000 cycles), so these registers pass only by proof, and
+  the verdict rests on ABC finishing it. The fix at that cause, one register in the RTL so that synthesis merges
+  nothing and no `[[retimed]]` entry is needed, is on branch `keep-pair` (commit 7b34a38), not on main: the rtl
+  check on its placed netlist passed with 1 of 57,700 compare points left to random cycles, against 49 with the
+  merged pair. It changes every lane's mapping, so both revisions must be built and closed again; that build is
+  not finished (runs/unmerged_register.rst).
