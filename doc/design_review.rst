@@ -562,3 +562,18 @@ run that showed it fixed.
        (``g_lane[2].u_lane/_10725_``, AO211x2 LVT to SLVT) and took setup at
        SS to +4.31 ps.
      - runs/eco_repair.rst
+   * - DR-43
+     - Synthesis merges each lane's ``x1_exponent_next[0]`` with the equal
+       ``x1_exponent_prior[0]``. The rtl check then passes only if its proof
+       covers the registers behind the merged one: with them listed under
+       ``[[retimed]]`` a run that left them to the random cycles gave ERROR,
+       since random port stimulus never opens a lane's clock gate, and
+       without the entry earlier runs left them unmatched.
+     - medium
+     - Not on main yet. The RTL keeps one register (``x1_exponent_next`` is
+       ``[7:1]``, and the one-above compare reads ``x1_exponent_prior[0]``),
+       so nothing is merged and no ``[[retimed]]`` entry is needed; branch
+       ``unmerged-register``. Its base, built from an empty folder, closed at
+       +5.95 ps and passed every design check, with 1 of 57,700 compare points
+       left to random cycles against 49; its change order is not built.
+     - runs/unmerged_register.rst, runs/empty_folder.rst

@@ -391,9 +391,10 @@ folder, and the rtl check's merged registers). The rtl check's error in a
 base run made beside the change order's route on another rebuild was not
 reproduced. The registers that it named lie behind a pair of lane
 registers that synthesis merges, and the check's verdict on them rests on
-its proof finishing. A fix that keeps one register in the RTL is being built
-and is not closed (run record One register for the lanes' exponent bit 0);
-it changes the netlist, so the views will change with it.
+its proof finishing. A fix that keeps one register in the RTL has a closed
+base that passed every design check of sign-off, but its change order is
+not built yet (run record One register for the lanes' exponent bit 0); it
+changes the netlist, so the views will change with it.
 One row of the project's own stays in ``signoff/pending``:
 
 ================================================ ================================================

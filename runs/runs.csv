@@ -63,3 +63,7 @@ empty_folder,eco_signoff_release,0.071,0,6.768,,0,,eco and eco-release PASS (29 
 eco_repair,eco_repair,4.31,0,6.77,,,,flow/eco_repair.tcl on the change order's spliced database: 1 swap (AO211x2 LVT to SLVT on the g_lane[2] X2 loop); setup at SS +0.07 to +4.31 ps (runs/eco_repair.rst)
 eco_repair,signoff_release,5.458,0,2.047,,0,,make signoff with the repair stage on the kept build (1 h 32 min): full and full-release PASS (28 and 29 checks; record 24 of 24)
 eco_repair,eco_signoff_release,4.311,0,6.768,,0,,eco and eco-release PASS (29 and 30 checks; record 25 of 25); 1.2712% changed by sign-off's count
+unmerged_register,place,-24.54,-116.1,,,,,RTL with one register for the lanes' exponent bit 0 (branch unmerged-register); func SDC at SS with ideal clocks; release 1.0's netlist had +32.41 (runs/unmerged_register.rst)
+unmerged_register,global_route,-11.71,,,0,,,after the global-route repair; release 1.0 -23.81; wire 1223203 um
+unmerged_register,final,5.95,0,,,,,router 38369 then 0 markers after iteration 8; repair -2.40 to +5.95 ps
+unmerged_register,signoff,5.952,0,5.379,,0,,out x1-full: 28 passed; record failed on wire length only (992170 against release 1.0's 1017300); rtl 7 of 7 without [[retimed]]: 1 of 57700 points on random cycles

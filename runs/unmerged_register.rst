@@ -75,5 +75,46 @@ global route, after its repair  -11.71 ps, no overflow -23.81 ps, no overflow
 
 The change order's sign-off runs beside the base's held 41 GB (runs/eco_repair.rst), so this build's detailed
 route, which began at 04:35, was stopped at 04:37 (SIGSTOP, at 2 GB) while those runs went on, and resumed at
-05:55. The later stages are not finished at the time of writing; nothing of this build is signed off, and none
-of its files is on main.
+05:55. It ended at 07:09 with the markers 38,369, 5,495, 3,845, 108, 5, 3, 1, 1 and 0 (release 1.0: 39,957 to 0
+after iteration 8), peak 46.5 GB. Then, at the same flow settings:
+
+- repair: setup at SS -2.40 to +5.95 ps, X2 loop +0.6 to +12.0 ps, 7 cells swapped faster for setup and 11
+  slower for hold (release 1.0: -14.56 to +5.46 ps, 7 and 20);
+- fix stage: one hold cell (``u_ingress/port_hdr[36]`` SI, 1.3 to 30.9 ps), one clock leaf split for clock-pin
+  slew (59.1 to 16.2 ps), 4 instances changed and 5 nets routed again;
+- finish report: setup +5.95 ps at SS, TNS 0; GDS at 07:28.
+
+``make signoff`` was stopped at 07:31, as the change order's export began: its route and sign-off would have
+ended after this session. The base was judged on its own instead.
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/cancan_cre.toml -j 10 --out build/signoff/x1-full`` in the clone (07:28 to 07:50,
+beside the project's own checks) gave **SIGNOFF FAIL** on one check, record: 28 checks passed and only the
+comparison with the committed record failed, on wire length (992,170 um against release 1.0's recorded 1,017,300,
+outside the record's band of 20,300). The record holds release 1.0's netlist's figures; ``make signoff`` runs with
+``--record`` and would have written this netlist's. Every design check passed:
+
+- rtl 7 of 7 in 384 s, without a ``[[retimed]]`` entry: 1 of 57,700 compare points on the random cycles (the
+  communicator table's ``wd_in[59]``); equiv 6 of 6; gatesim 22 of 22; mutants 29 of 30 and 18 of 20, the same
+  three survivors;
+- timing: setup +5.95 ps at SS, +326.8 at TT, +485.9 at FF; hold +14.1 ps at SS, +9.7 at TT, +5.38 at FF (release
+  1.0: +5.46 setup at SS and +2.05 hold at FF); clock-pin slew 46.3 ps worst; port registers within 37.8 ps of
+  their mean;
+- routing 6 of 6, drc 3 of 3, lvs 7 of 7, IR drop 1.032% (an estimate), power 146.24 mW (an estimate);
+- 105,520 cells synthesized, 130,392 placed (58.0% of the core), cell area 18,057 um2.
+
+Own checks on this base (``make -k checks`` in the clone): reset simulation 14 passed; SLVT 1.50% of standard
+cells (1,959); scan shift 18 passed on all 16 chains of the final netlist; floorplan and scan targets 117 passed;
+corridor 600 of 600 tracks clear.
+
+Where this leaves the fix
+-------------------------
+
+The base with one register closes at the same flow settings, and its rtl check no longer leans on the merged
+pair. Still to do before it can replace release 1.0's netlist: the change order on this base (its route, repair
+and sign-off, about 1 h 50 min), a full ``make signoff`` with ``--record`` and the release bars, and the issue's
+two runs from an empty build folder. The branch ``unmerged-register`` (commit 7888463) holds the RTL and
+configuration change on top of main; its stage inputs equal those of this build. Nothing of this build is on
+main.

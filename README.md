@@ -193,5 +193,9 @@ runs/lane_seeding.rst, runs/egress_east.rst, design review DR-29). Still to do:
   the verdict rests on ABC finishing it. The fix at that cause, one register in the RTL so that synthesis merges
   nothing and no `[[retimed]]` entry is needed, is on branch `keep-pair` (commit 7b34a38), not on main: the rtl
   check on its placed netlist passed with 1 of 57,700 compare points left to random cycles, against 49 with the
-  merged pair. It changes every lane's mapping, so both revisions must be built and closed again; that build is
-  not finished (runs/unmerged_register.rst).
+  merged pair. It changes every lane's mapping, so both revisions must be built and closed again. Its base, built
+  from an empty folder, closed at the same flow settings (setup +5.95 ps at SS, hold +5.38 ps at FF) and passed
+  every design check of sign-off, rtl without a `[[retimed]]` entry included; only the comparison with the
+  committed record failed, on wire length, since the record holds release 1.0's netlist (out x1-full). Its change
+  order, a full `make signoff` with `--record` and the release bars, and two runs from an empty folder are still
+  to do (runs/unmerged_register.rst, branch `unmerged-register`).
