@@ -113,7 +113,7 @@ module cre_lane (
   logic        x1_contribution_zero;
   logic        x1_contribution_inf;
   logic        x1_contribution_nan;
-  logic [7:0]  x1_exponent_next;
+  logic [7:1]  x1_exponent_next; // bit 0 would equal x1_exponent_prior[0], which serves for both
   logic [7:0]  x1_exponent_prior;
   logic [8:0]  x1_sticky_limit;  // an operand exponent above this shifts a set bit out of the contribution
 
@@ -130,7 +130,7 @@ module cre_lane (
     x1_contribution_zero <= issue_exponent_zero;
     x1_contribution_inf <= issue_exponent_ones && issue_raw[22:0] == 23'd0;
     x1_contribution_nan <= issue_exponent_ones && issue_raw[22:0] != 23'd0;
-    x1_exponent_next <= issue_raw[30:23] + 8'd1;
+    x1_exponent_next <= 7'((issue_raw[30:23] + 8'd1) >> 1);
     x1_exponent_prior <= issue_raw[30:23] - 8'd1;
     x1_sticky_limit <= {1'b0, issue_raw[30:23]} + {4'd0, issue_trailing} + 9'd2;
   end
@@ -427,7 +427,7 @@ module cre_lane (
     info.a_minus_c = {1'b0, word[30:23]} - {1'b0, x1_contribution[30:23]};
     info.c_minus_a = x1_contribution[30:23] - word[30:23];
     info.equal = word[30:23] == x1_contribution[30:23];
-    info.one_above = word[30:23] == x1_exponent_next;
+    info.one_above = word[30:23] == {x1_exponent_next, x1_exponent_prior[0]};
     info.one_below = word[30:23] == x1_exponent_prior;
     info.zero = word[30:23] == 8'h00;
     info.inf = word[30:23] == 8'hff && word[22:0] == 23'd0;

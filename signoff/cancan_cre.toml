@@ -37,16 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after synthesis"
 
-# MERGED REGISTERS
-# Each lane's x1_exponent_next[0] equals its x1_exponent_prior[0] (adding and subtracting one both invert bit 0 of
-# the issued exponent), and synthesis keeps one register for both. The registers behind the 8 merged ones sit
-# behind the lanes' clock gates, which 20,000 cycles of random port stimulus did not open (make random-ports), so
-# the rtl check passes only when ABC proves them. It did in every run with its conflict limit at 3,000, with or
-# without this entry; runs that lowered the limit left them unproved (runs/empty_folder.rst).
-[[retimed]]
-registers = ["g_lane*.u_lane.x1_exponent_next[0]"]
-reason = "synthesis merges each lane's x1_exponent_next[0] with the equal x1_exponent_prior[0]"
-
 # RESET
 [[crossing]]
 scheme = "reset"
