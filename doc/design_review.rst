@@ -570,10 +570,12 @@ run that showed it fixed.
        since random port stimulus never opens a lane's clock gate, and
        without the entry earlier runs left them unmatched.
      - medium
-     - Not on main yet. The RTL keeps one register (``x1_exponent_next`` is
-       ``[7:1]``, and the one-above compare reads ``x1_exponent_prior[0]``),
-       so nothing is merged and no ``[[retimed]]`` entry is needed; branch
-       ``unmerged-register``. Its base, built from an empty folder, closed at
-       +5.95 ps and passed every design check, with 1 of 57,700 compare points
-       left to random cycles against 49; its change order is not built.
+     - Done (commit ca19d69). The RTL keeps one register
+       (``x1_exponent_next`` is ``[7:1]``, and the one-above compare reads
+       ``x1_exponent_prior[0]``), so nothing is merged and the ``[[retimed]]``
+       entry is gone from both configurations. Both revisions were built
+       again and ``make signoff`` gave SIGNOFF PASS on both, with the release
+       bars too: setup +5.95 ps (base) and +4.82 ps (change order) at SS, and
+       1 of 57,700 compare points left to random cycles against 49. The two
+       runs from an empty build folder are still to do.
      - runs/unmerged_register.rst, runs/empty_folder.rst

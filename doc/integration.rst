@@ -22,8 +22,14 @@ record Change order routed as a whole, and make signoff on release 1.0.
 The change order has since gained a flavour repair stage after its route,
 with which ``make signoff`` gave SIGNOFF PASS on both revisions, with the
 release bars too, and raised its setup at SS from 0.071 to 4.31 ps (run
-record The change order's flavour repair, and make signoff with it); only
-that figure, its changed share and its power in the last digits moved.
+record The change order's flavour repair, and make signoff with it).
+The present netlist keeps one register for each lane's exponent bit 0
+where synthesis had merged two (commit ca19d69); its function and ports are
+unchanged, but its layout was built and closed again. ``make signoff`` on
+ca19d69 gave SIGNOFF PASS on both revisions, with the release bars too (run
+record One register for the lanes' exponent bit 0), and the views of this
+release come from that netlist. Figures that this record measured are
+marked as such below; the rest name the earlier run that measured them.
 Every figure below names the run that measured it. Where a figure comes from an
 earlier base (the fixed base, run records Closure route and Last fixes on the
 routed base, sign-off out build/signoff/fix3), it says so; the rebuilt bases
@@ -261,10 +267,13 @@ scan and reset ports) with a mean of 379.0 ps at SS and 235.3 ps at FF, the
 farthest 21.3 and 23.7 ps from it.
 
 No register clock pin misses the slew limit of 60 ps at TT: the worst of
-18,044 is 57.9 ps on the base (out build/signoff/full) and 53.7 ps on the
-change order (out build/signoff/eco). In the change order the port registers
-lie at most 28.0 ps (SS), 28.5 ps (TT) and 29.0 ps (FF) from their mean
-arrival of 384.6, 288.7 and 235.6 ps, since its tree is the base's.
+18,044 is 46.3 ps on the base (out build/signoff/full) and 47.9 ps on the
+change order (out build/signoff/eco), in the run record One register for the
+lanes' exponent bit 0. In that run the port registers lie at most 32.7 ps
+(SS), 35.7 ps (TT) and 37.8 ps (FF) from their mean arrival of 343.1, 255.1
+and 206.7 ps on the base, and 33.7, 36.6 and 38.7 ps from 342.8, 254.9 and
+206.6 ps on the change order, whose tree is the base's; none of the 1,771
+port registers that sign-off counts is over.
 
 Reset and credit start-up
 -------------------------
@@ -339,16 +348,16 @@ The ports were timed with a BUFx4 driving every input and 5 fF on every
 output. Every port is registered at the pin, scan aside, so each budget
 covers only the wire and port buffer between the pin and its register. The
 worst slack on the three interfaces that the change order touches, setup at
-SS and hold at FF (``make eco-slack`` in ``make signoff`` on release 1.0,
-base database of the fourth build, change order's of a2da8bb):
+SS and hold at FF (``make eco-slack`` in ``make signoff`` on commit
+ca19d69, run record One register for the lanes' exponent bit 0):
 
 ======================== ================ ================ ======================
 Interface                Base,            Base,            Change order,
                          base budgets     ECO budgets      ECO budgets
 ======================== ================ ================ ======================
-ingress inputs           400.2 / 6.6 ps   300.2 / 6.6 ps   292.2 / 12.0 ps
-egress outputs           486.8 / 34.2 ps  386.8 / 34.2 ps  388.5 / 34.4 ps
-pass-through south pins  498.3 / 39.5 ps  498.3 / 39.5 ps  448.8 / 70.4 ps
+ingress inputs           332.0 / 11.6 ps  232.0 / 11.6 ps  229.9 / 11.0 ps
+egress outputs           433.9 / 26.0 ps  333.9 / 26.0 ps  351.8 / 28.0 ps
+pass-through south pins  498.6 / 37.5 ps  498.6 / 37.5 ps  466.3 / 65.3 ps
 ======================== ================ ================ ======================
 
 Scan
@@ -380,21 +389,12 @@ Open items
 ----------
 
 Neither revision has an open sign-off item (out build/signoff/full and
-build/signoff/eco, SIGNOFF PASS, on release 1.0, and again with the change
-order's repair stage). The change order has 4.31 ps of setup at SS, on the
-lane X2 loop, after its whole-block route and its repair (0.071 ps before
-the repair).
-``make signoff`` from an empty build folder on release 1.0's stage inputs
-rebuilt both revisions with the same figures and gave SIGNOFF PASS on both,
-with the release bars too (run record make signoff from an empty build
-folder, and the rtl check's merged registers). The rtl check's error in a
-base run made beside the change order's route on another rebuild was not
-reproduced. The registers that it named lie behind a pair of lane
-registers that synthesis merges, and the check's verdict on them rests on
-its proof finishing. A fix that keeps one register in the RTL has a closed
-base that passed every design check of sign-off, but its change order is
-not built yet (run record One register for the lanes' exponent bit 0); it
-changes the netlist, so the views will change with it.
+build/signoff/eco, SIGNOFF PASS, on commit ca19d69, and again with the
+release bars). The change order has 4.82 ps of setup at SS, on the lane
+result paths, after its whole-block route and its repair. The fix for the
+rtl check's error in an earlier base run (one register where synthesis had
+merged two) is in this netlist; the two runs of ``make signoff`` from an
+empty build folder on it are still to do.
 One row of the project's own stays in ``signoff/pending``:
 
 ================================================ ================================================

@@ -67,3 +67,7 @@ unmerged_register,place,-24.54,-116.1,,,,,RTL with one register for the lanes' e
 unmerged_register,global_route,-11.71,,,0,,,after the global-route repair; release 1.0 -23.81; wire 1223203 um
 unmerged_register,final,5.95,0,,,,,router 38369 then 0 markers after iteration 8; repair -2.40 to +5.95 ps
 unmerged_register,signoff,5.952,0,5.379,,0,,out x1-full: 28 passed; record failed on wire length only (992170 against release 1.0's 1017300); rtl 7 of 7 without [[retimed]]: 1 of 57700 points on random cycles
+unmerged_register,eco_route,0.81,,5.90,,0,,change order on the one-register base (commit ca19d69): markers 25343 to 0 after iteration 5; flow timing after the route
+unmerged_register,eco_repair,4.82,,5.90,,,,two flavour swaps (lane 3 OR2x2 LVT to SLVT; OA211x2 RVT to LVT)
+unmerged_register,signoff,5.952,0,5.379,,0,18056.9,make signoff on ca19d69 (out full): SIGNOFF PASS 28; release run PASS 29 with record 24 of 24
+unmerged_register,eco_signoff,4.815,0,5.9,,0,18125.7,make signoff on ca19d69 (out eco): SIGNOFF PASS 29; release run PASS 30 with record 25 of 25; changed 1.3314%

@@ -1,5 +1,5 @@
-One register for the lanes' exponent bit 0, built from an empty folder (not finished)
-=====================================================================================
+One register for the lanes' exponent bit 0: both revisions built and signed off
+===============================================================================
 
 The rtl check's error on an empty-folder rebuild ("nothing behind [[retimed]] changed in the random cycles",
 runs/empty_folder.rst) comes from the pair of registers that synthesis merges in every lane:
@@ -15,7 +15,9 @@ the check matches every register by name.
 The change
 ----------
 
-Commit 7b34a38 on branch ``keep-pair`` (not on main): in rtl/cre_lane.sv, ``x1_exponent_next`` is declared
+Commit ca19d69 on main (first made as commit 7b34a38 on a branch ``keep-pair``, and again as 7888463 on a
+branch ``unmerged-register``, neither of which is in this repository's history; ca19d69 has the same file
+contents as 7888463): in rtl/cre_lane.sv, ``x1_exponent_next`` is declared
 ``[7:1]`` and loaded with bits 7 to 1 of the incremented exponent, and the lanes' one-above compare reads
 ``{x1_exponent_next, x1_exponent_prior[0]}``. The ``[[retimed]]`` entry is taken out of both sign-off
 configurations. No line is added or removed, and the function is unchanged. The three lines, as changed::
@@ -109,12 +111,79 @@ Own checks on this base (``make -k checks`` in the clone): reset simulation 14 p
 cells (1,959); scan shift 18 passed on all 16 chains of the final netlist; floorplan and scan targets 117 passed;
 corridor 600 of 600 tracks clear.
 
-Where this leaves the fix
--------------------------
+The change order and make signoff
+---------------------------------
 
-The base with one register closes at the same flow settings, and its rtl check no longer leans on the merged
-pair. Still to do before it can replace release 1.0's netlist: the change order on this base (its route, repair
-and sign-off, about 1 h 50 min), a full ``make signoff`` with ``--record`` and the release bars, and the issue's
-two runs from an empty build folder. The branch ``unmerged-register`` (commit 7888463) holds the RTL and
-configuration change on top of main; its stage inputs equal those of this build. Nothing of this build is on
-main.
+The RTL and configuration change landed on main as commit ca19d69. ``make signoff`` on it ran in the
+project's checkout with ``build/`` linked to the same build folder, from 08:45 to 10:56 on 2026-12-24. Before
+it, each base stage's input sum was made again (``make -s build/flow/stamps/<stage>.sum``, synthesis to GDS)
+and came out equal to the one that the base build had written, so make kept the base and its change order's
+placement, and began at the change order's export:
+
+- change order on the base (flow/eco.tcl, placed in the base build's session): 631 added, 424 resized and 545
+  moved, 1,600 of 130,411 instances (1.23% by its count, cap 3,912); 2,513 nets to route again;
+- whole-block route from the change order's guides (08:45 to 09:47): the router's markers per iteration
+  25,343, 4,902, 3,626, 91, 6 and 0; detailed route 57 minutes on 14 threads, peak 47.8 GB; 2,513 nets routed
+  anew and 56,156 again; wire 1,024,076 um;
+- flavour repair (flow/eco_repair.tcl, 09:47 to 09:57): setup at SS +0.81 to +4.82 ps, hold at FF +5.90 ps
+  unchanged. It swapped ``g_lane[3].u_lane/_11417_`` (OR2x2 LVT to SLVT, endpoint ``result[26]``, 0.81 to
+  5.07 ps) and ``g_lane[3].u_lane/_11829_`` (OA211x2 RVT to LVT, endpoint ``result[21]``, 2.08 to 15.89 ps),
+  and undid a third swap that gained nothing; the final report followed (to 10:03).
+
+Both sign-off runs with ``--record`` then ran side by side (10:03 to 10:30) with the views and the project's
+own checks beside them, and both runs with the release bars after them (10:30 to 10:56). No make error is in
+the run's log, and the release runs start only when every earlier step passed, so it ended with rc 0:
+
+=========================== ====================================== ======================================
+Run (out build/signoff/)    Base                                   Change order
+=========================== ====================================== ======================================
+``--record`` (full, eco)    **SIGNOFF PASS**, 28 passed            **SIGNOFF PASS**, 29 passed
+``--release`` (full-release **SIGNOFF PASS**, 29 passed, record    **SIGNOFF PASS**, 30 passed, record
+and eco-release)            24 of 24                               25 of 25
+rtl                         7 of 7; 1 of 57,700 compare points     7 of 7; the same point
+                            on random cycles (``wd_in[59]`` of
+                            the communicator table's meta macro)
+setup, func                 +5.952 ps SS, +326.8 TT, +485.9 FF     +4.815 ps SS, +321.4 TT, +480.5 FF
+hold, func                  +14.1 ps SS, +9.7 TT, +5.379 FF        +15.8 ps SS, +13.7 TT, +5.9 FF
+setup, shift                +5.532 ns SS                           +5.530 ns SS
+port registers from their   32.7 ps SS, 35.7 TT, 37.8 FF; none of  33.7 ps SS, 36.6 TT, 38.7 FF; none of
+mean arrival (62.5 allowed) 1,771 over                             1,771 over
+clock-pin slew at TT        46.3 ps worst; none of 18,044 over     47.9 ps worst; none of 18,044 over
+signal slew                 0.306 ns worst (SS)                    0.283 ns worst (SS)
+IR drop, an estimate        1.032% (7.22 mV) VDD, 0.797% VSS       1.032% (7.22 mV) VDD, 0.797% VSS
+power, an estimate          146.2 mW                               146.5 mW
+wire                        992,166 um                             1,024,080 um
+cell area                   18,056.9 um2                           18,125.7 um2
+changed instances                                                  1.3314% (cap 3%)
+mutants                     29 of 30, 18 of 20; the same three     the same
+                            survivors
+=========================== ====================================== ======================================
+
+``--record`` wrote these figures into runs/signoff.csv in place of release 1.0's, and the release runs compared
+against them. The 18,193 flops, clock gates and macros keep their base cell, place and orientation in the
+change order (``make eco-check``, which failed as it must on its broken copy). Views: ``make views`` wrote both
+revisions, and ``make views-check`` passed on both at both corners. Own checks: reset simulation 14 passed;
+SLVT 1.50% of standard cells on the base (1,959) and on the change order (1,960); scan shift 18 passed on
+all 16 chains of each revision's final netlist; floorplan and scan targets 117 passed; corridor 600 of 600
+tracks clear.
+
+Worst slack on the changed interfaces (``make eco-slack``; setup at SS, hold at FF, ps):
+
+======================== ================ ================ ======================
+Interface                Base,            Base,            Change order,
+                         base budgets     ECO budgets      ECO budgets
+======================== ================ ================ ======================
+ingress inputs           332.0 / 11.6     232.0 / 11.6     229.9 / 11.0
+egress outputs           433.9 / 26.0     333.9 / 26.0     351.8 / 28.0
+pass-through south pins  498.6 / 37.5     498.6 / 37.5     466.3 / 65.3
+======================== ================ ================ ======================
+
+What is still open
+------------------
+
+Both revisions of the one-register netlist are signed off, with the release bars, and the rtl check no longer
+rests on a merged pair. This build does not count as one of the issue's two runs from an empty build folder: its
+base began from an empty folder in a clean clone, but that ``make signoff`` was restarted once, its detailed
+route was paused for 80 minutes, and it was stopped before the change order, which this run built on the kept
+base. The two runs of ``make signoff`` from an empty build folder, each about 5 h 20 min on this machine, are
+still to do; two cannot run side by side, since each detailed route takes about 47 GB.
